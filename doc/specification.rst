@@ -441,6 +441,12 @@ Crossings
 Each crossing is bounded by set_max_delay -ignore_clock_latency of at most 7.0 ns, below the shortest
 period, with set_false_path -hold, and carries a comment on the line above it.
 
+The core reads the input record-end array in two steps. With the SRAM read, each of its 16 groups of 16
+entries gives the entry at the low four address bits, and the high bits are kept. The load into the read
+register picks the group. A single 256-to-1 read missed setup by 0.82 ns in the first whole sign-off of
+the routed layout (run 006), because the array is spread across the host side of the die. Only the entry
+below the synchronized write pointer is selected, so the other groups may change while they are held.
+
 Protocol model
 --------------
 

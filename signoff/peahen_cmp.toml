@@ -121,7 +121,7 @@ reason = "enable, clk_ctl to clk_host, applied at a record boundary"
 [[crossing]]
 scheme = "qualified"
 from = ["u_in_fifo.side"]
-to = ["u_in_fifo.stage_code"]
+to = ["u_in_fifo.side_group"]
 reason = "record-end side array of the input words, written on clk_host and read on clk_core only below the synchronized write pointer"
 
 [[crossing]]
