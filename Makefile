@@ -1,6 +1,6 @@
 BLOCK ?= peahen_cmp
 FLOW_DIR ?= build/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 SDC_FILES ?= constraints/$(BLOCK).func.sdc
@@ -18,7 +18,7 @@ GDS_LIBRARIES := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
-.PHONY: synth floorplan place cts route gds reports check-floorplan
+.PHONY: synth floorplan place cts route eco gds reports check-floorplan
 
 synth:
 	@$(STAGE) synth $(FLOW_DIR) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/$(BLOCK)/setup.tcl -- \
@@ -48,10 +48,14 @@ cts: place
 		env $(FLOW_ENV) HOLD_FROM=cts_fast HOLD_TO=cts HOLD_SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/hold.tcl
 
 route: cts
-	@$(STAGE) route $(FLOW_DIR) $(FLOW_DIR)/cts.odb flow/route.tcl $(FLOW_LIB) $(SDC_FILES) -- \
+	@$(STAGE) route $(FLOW_DIR) $(FLOW_DIR)/cts.odb flow/route.tcl flow/lib/eco.tcl $(FLOW_LIB) $(SDC_FILES) -- \
 		env $(FLOW_ENV) $(OPENROAD) flow/route.tcl
 
-gds: route
+eco: route
+	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/routed.odb flow/eco.tcl flow/lib/eco.tcl $(FLOW_LIB) $(SDC_FILES) $(SHIFT_SDC_FILES) -- \
+		env $(FLOW_ENV) SHIFT_SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/eco.tcl
+
+gds: eco
 	@$(STAGE) gds $(FLOW_DIR) $(FLOW_DIR)/final.def flow/lib/gds.py -- \
 		$(PYTHON_EXE) flow/lib/gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(LEFS) $(GDS_LIBRARIES)
 	@$(STAGE) final_image $(FLOW_DIR) $(FLOW_DIR)/final.def flow/lib/image.py -- \
@@ -115,4 +119,6 @@ signoff: gds
 		scripts/scan_flush.sh $(FLOW_DIR)/final.v || status=1; \
 		scripts/check_clocks.sh $(FLOW_DIR)/final.odb || status=1; \
 		scripts/fourstate.sh $(FLOW_DIR)/final.v || status=1; \
+		FLOORPLAN_ODB=$(FLOW_DIR)/floorplan.odb PLACED_ODB=$(FLOW_DIR)/place.odb ROUTED_ODB=$(FLOW_DIR)/final.odb \
+			FLOW_SETUP=flow/$(BLOCK)/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 		exit $$status

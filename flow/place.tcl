@@ -29,6 +29,7 @@ estimate_parasitics -placement
 # the test controls are constant in both modes, so the timer would leave their nets,
 # which reach every scan flop, unbuffered; they are freed while the design rules are repaired
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -repair_tns 100 -max_passes $place_repair_passes

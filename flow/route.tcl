@@ -12,6 +12,7 @@ global_route -congestion_iterations 50 -congestion_report_file $stage_dir/route_
 # slews, loads and hold are repaired once more on the global route's wires, which
 # the placement's estimate undercounts at the srams' pins; the moved nets are routed again
 estimate_parasitics -global_routing
+set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin $slew_margin
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
 global_route -start_incremental
@@ -42,9 +43,10 @@ while {[check_antennas -report_file $stage_dir/route_antennas.rpt] && $round < $
 }
 check_macros
 check_supplies
-save_stage final
+save_stage routed
 
-# parasitics of the routed wires, extracted with the kit's rules as sign-off extracts them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+# timing on the extracted wires, as the eco stage judges it
+source $::env(FLOW_SCRIPTS)/lib/eco.tcl
+write_corner_parasitics routed
+read_corner_parasitics routed
 report_stage route

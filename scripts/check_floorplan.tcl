@@ -2,6 +2,8 @@
 
 set utilization_target 0.52
 set utilization_tolerance 0.01
+# run 003 routed clean at 57% with the tree, repair and diodes in
+set routed_utilization_max 0.70
 set aspect_tolerance 0.005
 set channel_min 40.0
 set keepout_min 5.0
@@ -543,6 +545,41 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         "[llength $flops] flops on $wanted, $foreign on another clock, last [expr {[llength $flops] ? [$last getName] : {none}}][expr {$ends_on_first ? { is a synchronizer's first stage} : {}}]"
 }
 result chain_count [expr {$chains_found == $chain_count}] "$chains_found of $chain_count chains traced from scan_in to scan_out"
+
+# utilization after routing, fill left out
+if {[info exists ::env(ROUTED_ODB)]} {
+    if {![file exists $::env(ROUTED_ODB)]} {
+        result routed_utilization 0 "ROUTED_ODB names no file"
+    } else {
+        set routed_db [odb::dbDatabase_create]
+        odb::read_db $routed_db $::env(ROUTED_ODB)
+        set routed [[$routed_db getChip] getBlock]
+        set core [$routed getCoreArea]
+        set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+        set used 0.0
+        foreach inst [$routed getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL BLOCK}} {
+                set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+            }
+        }
+        set signal_nets 0
+        set wired 0
+        foreach net [$routed getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                continue
+            }
+            incr signal_nets
+            if {[$net getWire] ne "NULL"} {
+                incr wired
+            }
+        }
+        result routed_wires [expr {$signal_nets > 0 && $wired == $signal_nets}] "$wired of $signal_nets signal nets have wires"
+        set utilization [expr {$used / $core_area}]
+        result routed_utilization [expr {$utilization <= $routed_utilization_max}] \
+            [format "%.2f%% of the core after routing, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $routed_utilization_max}]]
+    }
+}
 
 puts "$checks checks, $failures failed"
 if {$failures} {

@@ -76,6 +76,8 @@ set place_density 0.60
 set port_buffer sg13g2_buf_4
 set place_repair_passes 50
 set slew_margin 20
+# the library allows 2.5 ns, at which a long mux net in run 006 took 2 ns on its own
+set repair_max_slew 1.0
 
 # routing
 set route_layers {Metal2 Metal5}

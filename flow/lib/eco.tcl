@@ -1,0 +1,163 @@
+# cut resistances of the technology LEF; the platform's RC settings put a tenth
+# of them into the database for Via1 to TopVia2, and extraction reads them there
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+set macro_output_buffer sg13g2_buf_4
+
+# the slow corner is timed with the extracted capacitance 12% up, the fast one 12% down
+set rc_corner_scale {slow 1.12 fast 0.88}
+
+# extract_parasitics drops the router's patches from the database it reads, so
+# a session that extracts never writes the database afterwards
+proc write_corner_parasitics {name} {
+    foreach {layer ohms} $::via_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::rcx_rules
+    set scale 1.0
+    dict for {corner factor} $::rc_corner_scale {
+        set step [expr {$factor / $scale}]
+        adjust_rc -cc_factor $step -gndc_factor $step
+        write_spef $::stage_dir/${name}_$corner.spef
+        set scale $factor
+    }
+}
+
+proc read_corner_parasitics {name} {
+    foreach corner [dict keys $::corner_libs] {
+        read_spef -corner $corner $::stage_dir/${name}_$corner.spef
+    }
+}
+
+# runs this stage's script once more in a session of its own
+proc run_session {step settings} {
+    set ::env(ECO_STEP) $step
+    dict for {name value} $settings {
+        set ::env($name) $value
+    }
+    set failed [catch {
+        exec [info nameofexecutable] -no_init -exit $::env(FLOW_SCRIPTS)/eco.tcl >@ stdout 2>@ stderr
+    } message]
+    foreach name [list ECO_STEP {*}[dict keys $settings]] {
+        unset ::env($name)
+    }
+    if {$failed} {
+        utl::error FLW 20 "eco session $step [dict values $settings] failed: $message"
+    }
+}
+
+proc capacitance_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $report] {
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# repair_design leaves a macro's overloaded output alone, so each gets a buffer at
+# the pin, which the legalizer puts in the nearest row outside the keep-out
+proc buffer_macro_outputs {pins} {
+    foreach name $pins {
+        set iterm [[block] findITerm $name]
+        if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $::macro_output_buffer -net [get_nets -of_objects [get_pins $name]] \
+            -location [list [um $x] [um $y]] -buffer_name macro_output -net_name macro_output
+    }
+}
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc instance_states {} {
+    set states [dict create]
+    foreach inst [[block] getInsts] {
+        set nets [lmap net [signal_nets $inst] {$net getName}]
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $states
+}
+
+# cells that a repair added, resized, moved or connected otherwise
+proc changed_instances {states} {
+    set changed {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        set nets [lmap net [signal_nets $inst] {$net getName}]
+        set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+        if {![dict exists $states $name] || [dict get $states $name] ne $state} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# only new and resized cells move, into the space that the fill left
+proc place_eco_cells {states} {
+    adopt_region_cells
+    set locked {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $states $name]
+            && [lindex [dict get $states $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        write_db $::stage_dir/$::env(ECO_ROUND)_failed.odb
+        utl::error FLW 21 "eco placement failed, database in $::env(ECO_ROUND)_failed.odb: $message"
+    }
+    check_legal_placement
+}
+
+# every net of a changed cell loses its wires and is routed afresh: kept, they
+# stopped the router with non-orthogonal wires (DRT-1010)
+proc route_eco {states round} {
+    set nets {}
+    foreach inst [changed_instances $states] {
+        lappend nets {*}[signal_nets $inst]
+    }
+    set nets [lsort -unique $nets]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "$round: [llength $nets] nets to route again"
+    global_route -end_incremental
+
+    filler_placement $::fill_cells
+    check_supplies
+    set route_args [list -droute_end_iter 64 -verbose 1]
+    detailed_route {*}$route_args -output_drc $::stage_dir/${round}_drc.rpt
+
+    set count 0
+    while {[check_antennas -report_file $::stage_dir/${round}_antennas.rpt] && $count < $::antenna_rounds} {
+        remove_fillers
+        repair_antennas -iterations 1 -ratio_margin 10
+        filler_placement $::fill_cells
+        check_supplies
+        detailed_route {*}$route_args -output_drc $::stage_dir/${round}_drc_antennas.rpt
+        incr count
+    }
+}
