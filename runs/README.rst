@@ -71,3 +71,13 @@ beside this table.
      - 0 KLayout markers, 0 router markers
      - 783,390 (sign-off cell area)
      - rows cut around the macros
+   * - 007
+     - ECO stage after routing (timing, electrical, routing and antenna checks only)
+     - -0.078 (sign-off)
+     - -0.280 (flow, extracted)
+     - +0.025
+     - 0
+     - 0 router markers; KLayout DRC not run
+     - 58% of the core (flow report)
+     - two-step side-array read and the ECO stage
+

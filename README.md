@@ -12,36 +12,33 @@ It is one flat level, `peahen_cmp`, in IHP SG13G2 with six of the kit's SRAMs an
 ## Status
 
 Not signed off. The RTL is complete at full size (WINDOW_DEPTH 320), the bench passes all twelve runs,
-and `signoff run --only lock,design,bench,coverage,mutants` passes. The flow reaches a routed layout and
-a GDS (pictured above, run 006). Whole sign-off runs on the last two layouts (runs 005 and 006) left the
-items in signoff/pending open. The figures below come from commit 4f41d1c (bench) and from runs 001 to
-006, the layout figures from run 006 at commit ee5a1de.
+and `signoff run --only lock,design,bench,coverage,mutants` passes at commit 9c3e11f. The flow reaches a
+routed layout, an ECO stage on it and a GDS (pictured above, run 007, flow at commit dd9d129).
 
-Closed: the bench on RTL with the throughput and latency figures, coverage, mutants, equivalence, the
-routed netlist against the RTL, every bench run on the routed netlist (the stop and restart regression
-among them), crossings, structure, routing, antenna, grid, DRC and LVS, clocks, power, IR drop and the
-planted fault (run 006); clock insertion and skew at both corners, the scan flush of every chain and the
-four-state check on the routed netlist (measured on run 003's layout).
+Closed in the last whole sign-off run (run 006): the bench on RTL, coverage, mutants, equivalence, the
+routed netlist against the RTL, every bench run on the routed netlist, crossings, structure, routing,
+antenna, grid, DRC and LVS, clocks, power, IR drop and the planted fault. Run 007 checked only timing,
+electrical, routing and antennas on the new layout: hold, removal and slew now pass in both modes at
+every corner, and router DRC and antennas are clean.
 
-Open: setup (4 endpoints, -0.82 ns, through the input FIFO's record-end array), hold at seven SRAM
-address pins (-0.021 ns), one removal path in shift, slew and capacitance at SRAM pins, and buffers at
-six scan_in ports. The record of figures is partial, `make signoff` has not yet been run from a clean
-checkout, and the hand-off target (`make handoff`) is written but has not been run. There is no working
-ECO stage yet: the first ECO script stopped in detailed routing (DRT-1010) and was removed. Commit 3dd230a
-adds scan port buffers and a repair pass after global routing; the layout it gives has not yet been
-through a whole sign-off run.
+Open (signoff/pending): setup misses by 0.078 ns on 7 endpoints into the match window, one SRAM output
+(u_in_fifo B_DOUT[31]) drives 87.9 fF against 64, and the record of figures is partial. Run 007's layout
+has not been through a whole sign-off run, so its DRC, LVS, gate-level bench, power and IR are unchecked.
+`make signoff` and `make handoff` have not been run from a clean checkout, and flow/handoff.tcl was
+rewritten without being run.
 
-RTL freeze: the RTL is frozen at commit a3098f6 with WINDOW_DEPTH 320, 29,509 cells without ABC buffers,
+RTL freeze: the RTL was frozen at commit a3098f6 with WINDOW_DEPTH 320, 29,509 cells without ABC buffers,
 674,795 um2 of standard cells with scan, and a core of 2,026.08 x 1,013.04 um (die 2,086.56 x 1,043.28 um)
-at 51.9% starting utilization (run 004).
+at 51.9% starting utilization (run 004). One later change (commit 9c3e11f, 29,689 cells) reads the input
+record-end array in two steps, for the setup miss that run 006 reported.
 
 ## Targets
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 137.5 MHz, setup at slow (1.08 V, 125 C) with 5% OCV | WNS -0.817 ns, 4 of 13,897 endpoints (-0.193 ns in run 005) | run 006 |
-| hold | slow and fast, both modes | -0.021 ns (fast), 7 SRAM address pins | run 006 |
-| recovery and removal | every asynchronously reset flop, both corners | recovery met; removal -0.044 ns on one path in shift | run 006 |
+| clock | 137.5 MHz, setup at slow (1.08 V, 125 C) with 5% OCV | WNS -0.078 ns, 7 of 13,996 endpoints | run 007 |
+| hold | slow and fast, both modes | +0.025 ns | run 007 |
+| recovery and removal | every asynchronously reset flop, both corners | met in both modes | run 007 |
 | clock insertion | 2.7 ns at most | 1.487 ns (clk_core, slow) | run 003 |
 | skew | 0.5 ns clk_core, 0.6 ns others | 0.303 ns clk_core, 0.239 ns clk_host (slow) | run 003 |
 | latency | 11 core cycles at most | 9 (bench bound; 8 measured inside) | bench, 4f41d1c |
