@@ -24,3 +24,6 @@ view.load_layer_props(f"{platform}/sg13g2.lyp")
 view.max_hier()
 view.zoom_fit()
 view.save_image(picture, 2000, 1000)
+# a small copy for the run records
+stem, extension = os.path.splitext(picture)
+view.save_image(f"{stem}_small{extension}", 800, 400)
