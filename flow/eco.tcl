@@ -30,6 +30,9 @@ switch $step {
         if {"design" in $repairs} {
             incr misses [sta::max_slew_violation_count]
             incr misses [sta::max_capacitance_violation_count]
+            set long_outputs [long_macro_outputs $macro_output_reach]
+            puts "$round: [llength $long_outputs] macro outputs reach further than $macro_output_reach um"
+            incr misses [llength $long_outputs]
         }
         if {"setup" in $repairs && [worst_slack -max] < 0} {
             incr misses
@@ -47,7 +50,7 @@ switch $step {
         global_route -start_incremental
         set states [instance_states]
         if {"design" in $repairs} {
-            buffer_macro_outputs [capacitance_violators]
+            buffer_macro_outputs [lsort -unique [concat [capacitance_violators] $long_outputs]]
 
             # on a routed design repair_design would estimate new nets from global routes
             # rebuilt from the guides, which fails (RSZ-0074), so they are estimated from placement

@@ -3,6 +3,10 @@
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 set macro_output_buffer sg13g2_buf_4
+# an SRAM output may drive 64 fF; sign-off's extraction read 87.9 fF on a 306 um route to one
+# flop (run 007) while the ECO's own read it under the limit, so a macro output whose farthest
+# load lies more than this far away, about 45 fF of wire, gets a buffer at the pin
+set macro_output_reach 160
 
 # the slow corner is timed with the extracted capacitance 12% up, the fast one 12% down
 set rc_corner_scale {slow 1.12 fast 0.88}
@@ -70,6 +74,35 @@ proc buffer_macro_outputs {pins} {
         insert_buffer -buffer_cell $::macro_output_buffer -net [get_nets -of_objects [get_pins $name]] \
             -location [list [um $x] [um $y]] -buffer_name macro_output -net_name macro_output
     }
+}
+
+# macro output pins whose farthest load is further than reach um, by Manhattan distance
+proc long_macro_outputs {reach} {
+    set pins {}
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set farthest 0
+            foreach load [$net getITerms] {
+                if {$load eq $iterm} {
+                    continue
+                }
+                lassign [$load getAvgXY] found lx ly
+                set farthest [expr {max($farthest, abs($lx - $x) + abs($ly - $y))}]
+            }
+            if {[[block] dbuToMicrons $farthest] > $reach} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $pins
 }
 
 proc signal_nets {inst} {
