@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/lib/flow.tcl
+source $::env(FLOW_SCRIPTS)/lib/eco.tcl
 
 load_stage cts
 source_constraints [split $::env(SDC_FILES)]
@@ -35,7 +36,9 @@ write_db $stage_dir/route_detailed.odb
 set round 0
 while {[check_antennas -report_file $stage_dir/route_antennas.rpt] && $round < $antenna_rounds} {
     remove_fillers
+    set before [instance_names]
     repair_antennas -iterations 1 -ratio_margin 10
+    legalize_new_cells $before route
     filler_placement $fill_cells
     check_supplies
     detailed_route {*}$route_args -output_drc $stage_dir/route_drc_antennas.rpt
@@ -46,7 +49,6 @@ check_supplies
 save_stage routed
 
 # timing on the extracted wires, as the eco stage judges it
-source $::env(FLOW_SCRIPTS)/lib/eco.tcl
 write_corner_parasitics routed
 read_corner_parasitics routed
 report_stage route

@@ -162,6 +162,37 @@ proc place_eco_cells {states} {
     check_legal_placement
 }
 
+proc instance_names {} {
+    set names [dict create]
+    foreach inst [[block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+# repair_antennas places its diodes without regard to the exclusive regions, so one
+# could lie across a region's edge (ANTENNA_79 in the first run of this stage); the
+# new cells are legalized with every other cell held in place
+proc legalize_new_cells {before stage} {
+    adopt_region_cells
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        write_db $::stage_dir/${stage}_failed.odb
+        utl::error FLW 22 "placement of new cells failed, database in ${stage}_failed.odb: $message"
+    }
+    check_legal_placement
+}
+
 # every net of a changed cell loses its wires and is routed afresh: kept, they
 # stopped the router with non-orthogonal wires (DRT-1010)
 proc route_eco {states round} {
@@ -187,7 +218,9 @@ proc route_eco {states round} {
     set count 0
     while {[check_antennas -report_file $::stage_dir/${round}_antennas.rpt] && $count < $::antenna_rounds} {
         remove_fillers
+        set before [instance_names]
         repair_antennas -iterations 1 -ratio_margin 10
+        legalize_new_cells $before $round
         filler_placement $::fill_cells
         check_supplies
         detailed_route {*}$route_args -output_drc $::stage_dir/${round}_drc_antennas.rpt
