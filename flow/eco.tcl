@@ -55,6 +55,11 @@ switch $step {
             # on a routed design repair_design would estimate new nets from global routes
             # rebuilt from the guides, which fails (RSZ-0074), so they are estimated from placement
             est::set_parasitics_src placement
+            # the timer counts antenna diodes as loads, and on the first run of this stage
+            # repair_design split such a net with a sg13g2_buf_1 (fanout15686) that then
+            # drove 0.234 pF on run 008's worst setup path; fanout was repaired before
+            # routing, so this round repairs slew and capacitance only
+            set_max_fanout 1000 [current_design]
             repair_design -slew_margin $slew_margin
         }
         if {"setup" in $repairs} {
@@ -84,11 +89,14 @@ switch $step {
         set mode_sdc [dict create func $::env(SDC_FILES) shift $::env(SHIFT_SDC_FILES)]
 
         # a round loads one corner: with both loaded, the divided clk_ctl takes the
-        # slow latency at the fast corner too, and hold would be repaired where none misses
+        # slow latency at the fast corner too, and hold would be repaired where none misses;
+        # the second slow round judges setup on the extracted wires of the first round's
+        # new nets, which the first saw only as placement estimates
         set database routed
         set extracted ""
         foreach {round corner mode repairs} {
             eco_slow  slow func  {design setup}
+            eco_setup slow func  setup
             eco_fast  fast func  hold
             eco_shift fast shift hold
         } {
