@@ -81,3 +81,12 @@ beside this table.
      - 58% of the core (flow report)
      - two-step side-array read and the ECO stage
 
+   * - 008
+     - whole sign-off run on the layout of flow commit fca8c2f
+     - +0.096 (sign-off)
+     - 0 (sign-off)
+     - +0.018 (sign-off)
+     - 0
+     - 0 KLayout markers, 0 router markers
+     - 793,905 (sign-off cell area)
+     - hold cut between clocks in shift, and a second ECO setup round

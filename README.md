@@ -7,25 +7,28 @@ smaller encoded form, and sends the concatenated blocks to the buffer manager as
 clk_buf (100 MHz). Registers are reached over AXI4-Lite on clk_ctl, which the block divides from clk_core.
 It is one flat level, `peahen_cmp`, in IHP SG13G2 with six of the kit's SRAMs and a 320-byte match window.
 
-![placed layout](runs/layout.png)
+![final layout of run 008](runs/layout.png)
 
 ## Status
 
-Not signed off. The RTL is complete at full size (WINDOW_DEPTH 320), the bench passes all twelve runs,
-and `signoff run --only lock,design,bench,coverage,mutants` passes at commit 9c3e11f. The flow reaches a
-routed layout, an ECO stage on it and a GDS (pictured above, run 007, flow at commit dd9d129).
+Signed off: `signoff run signoff/peahen_cmp.toml` ends in `SIGNOFF PASS peahen_cmp: 31 passed; not
+applicable: frozen, rebuilt, levels` on the layout of run 008 (pictured above), built by the flow at commit
+fca8c2f from the RTL at commit 9c3e11f, with an empty pending list. Its figures are in runs/signoff.csv
+(written by `--record` in the same run 008). Setup is met by 0.096 ns at the slow corner and hold by
+0.018 ns, in both modes at every corner; bench, gate-level bench, coverage, mutants, equivalence,
+crossings, DRC, LVS, power and IR pass. The project's own checks (clock insertion and skew, scan flush
+through all 20 chains, the four-state run and the floorplan and scan check) pass on the same layout.
 
-Closed in the last whole sign-off run (run 006): the bench on RTL, coverage, mutants, equivalence, the
-routed netlist against the RTL, every bench run on the routed netlist, crossings, structure, routing,
-antenna, grid, DRC and LVS, clocks, power, IR drop and the planted fault. Run 007 checked only timing,
-electrical, routing and antennas on the new layout: hold, removal and slew now pass in both modes at
-every corner, and router DRC and antennas are clean.
+What the checks leave out, as the tool's notes state: equivalence compares only with scan_en = 0 and
+test_mode = 0; crossings are judged by structure, with rst_core_n listed with a reason and not verified;
+the kit's SRAMs are black boxes to DRC and LVS; DRC runs without density rules; power comes from activity
+without cell delays; static IR is an estimate with ideal supplies over the TopMetal1 pins.
 
-Open (signoff/pending): setup misses by 0.078 ns on 7 endpoints into the match window, one SRAM output
-(u_in_fifo B_DOUT[31]) drives 87.9 fF against 64, and the record of figures is partial. Run 007's layout
-has not been through a whole sign-off run, so its DRC, LVS, gate-level bench, power and IR are unchecked.
-`make signoff` and `make handoff` have not been run from a clean checkout, and flow/handoff.tcl was
-rewritten without being run.
+`make handoff` wrote the hand-off views from this layout: GDS, LEF abstract, netlist, both SDC files,
+and Liberty and SPEF for the slow and fast corners, each corner in a session of its own.
+
+Open: `make signoff` from a clean checkout has not yet finished on the commit that carries these figures,
+so the rebuild from committed files is not yet shown for run 008's flow.
 
 RTL freeze: the RTL was frozen at commit a3098f6 with WINDOW_DEPTH 320, 29,509 cells without ABC buffers,
 674,795 um2 of standard cells with scan, and a core of 2,026.08 x 1,013.04 um (die 2,086.56 x 1,043.28 um)
@@ -36,19 +39,32 @@ record-end array in two steps, for the setup miss that run 006 reported.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 137.5 MHz, setup at slow (1.08 V, 125 C) with 5% OCV | WNS -0.078 ns, 7 of 13,996 endpoints | run 007 |
-| hold | slow and fast, both modes | +0.025 ns | run 007 |
-| recovery and removal | every asynchronously reset flop, both corners | met in both modes | run 007 |
-| clock insertion | 2.7 ns at most | 1.487 ns (clk_core, slow) | run 003 |
-| skew | 0.5 ns clk_core, 0.6 ns others | 0.303 ns clk_core, 0.239 ns clk_host (slow) | run 003 |
-| latency | 11 core cycles at most | 9 (bench bound; 8 measured inside) | bench, 4f41d1c |
-| throughput | one byte per core cycle | 1000 bytes per 1000 cycles | bench, 4f41d1c |
-| outline | 2:1 at 52% starting utilization | core 2,026.08 x 1,013.04 um at 51.9% | run 002 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passed with Metal5 as top layer | run 003 |
-| static IR drop | 3% per rail | 0.10%, fed over all TopMetal1 pins (estimate) | run 003 |
-| stop and restart regression | 40 clk_buf stops and 40 host drops under 50,000 cycles, RTL and final netlist | passes on RTL and on the routed netlist | bench 4f41d1c, run 003 |
-| cells | about 31,000 | 29,509 without ABC buffers, 32,267 with them | run 001 |
-| DRC and LVS | clean, no waiver | both pass (KLayout deck without density rules) | run 006 |
+| clock | 137.5 MHz, setup at slow (1.08 V, 125 C) with 5% OCV | met, WNS +0.096 ns | run 008 |
+| hold | slow and fast, both modes | met, +0.018 ns | run 008 |
+| recovery and removal | every asynchronously reset flop, both corners | met in both modes | run 008 |
+| clock insertion | 2.7 ns at most | 1.475 ns (clk_core, slow) | run 008 |
+| skew | 0.5 ns clk_core, 0.6 ns others | 0.400 ns clk_core, 0.239 ns clk_host, 0.075 ns clk_buf (slow) | run 008 |
+| latency | 11 core cycles at most | 9 (bench figure block_latency_cycles) | run 008 bench |
+| throughput | one byte per core cycle | 1000 bytes per 1000 cycles | run 008 bench |
+| outline | 2:1 at 52% starting utilization | core 2,026.08 x 1,013.04 um at 51.9% | run 004 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with Metal5 as top layer | run 008 |
+| static IR drop | 3% per rail | passes (ideal supplies over the TopMetal1 pins) | run 008 |
+| stop and restart regression | 40 clk_buf stops and 40 host drops under 50,000 cycles, RTL and final netlist | passes on RTL and on the routed netlist | run 008 |
+| cells | about 31,000 | 29,681 (sign-off count), 32,441 with ABC buffers | run 008 |
+| DRC and LVS | clean, no waiver | both pass (KLayout deck without density rules) | run 008 |
+
+## Known weaknesses
+
+The mutant check passes, but five mutants survive the bench (`signoff` mutants, commit 9c3e11f); none is
+yet killed by a better test:
+
+- bit_packer hold_word without its reset: no bench run shows a difference at the ports. That the hold
+  registers are always written before they are read is argued, not proven.
+- block_buffer bank enables (three mutants: write_next_done, bank_head and bank_next stuck at 1): each only
+  adds SRAM reads that nothing uses; the bench checks the ports and does not count SRAM accesses.
+- rst_core_root stuck at 1: the reset leaves release one clk_core cycle earlier. The interface
+  specification (Clocks) guarantees nothing about the first clk_ctl edge after a core reset, so no bench
+  check can tell the two apart without asking more than the specification says.
 
 ## Tools
 
@@ -62,7 +78,7 @@ sign-off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the model's unit tests, the four-state check, the flow through global placement with its own checks, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make synth floorplan place cts route gds` | the flow, stage by stage, into build/flow |
+| `make synth floorplan place cts route eco gds` | the flow, stage by stage, into build/flow; eco repairs the routed database one corner a session |
 | `make signoff` | the flow from a clean checkout to GDS, then the whole `signoff` run and the project's own checks |
 | `make model` | the two Murphi models of the crossing protocol and the replay pipeline (rumur, outside CI) |
 | `make handoff` | GDS, LEF abstract, Liberty, netlist, SPEF and SDC for chip integration |
