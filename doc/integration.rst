@@ -36,6 +36,11 @@ The chip supplies three clocks. clk_ctl is generated inside the block and never 
 In ``shift`` every clock port runs at 25 MHz. Insertion delay inside the block is at most 2.7 ns on every
 clock, and skew at most 0.5 ns on clk_core and 0.6 ns on the others.
 
+The ``shift`` constraints time the three clocks together for setup but check no hold between them. Every
+scan chain stays on one clock, so no shift path crosses between clocks. A path that does cross ends either
+at a functional input that scan_en deselects or at the first stage of a synchronizer, which is in no chain.
+The reset ports are bounded by set_max_delay of 7.0 ns in both modes.
+
 Virtual clocks and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
