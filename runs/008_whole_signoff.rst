@@ -84,4 +84,10 @@ The project's own checks on this layout (the commands that ``make signoff`` runs
 - fourstate on the final netlist: 420 cycles, none with an unknown control output.
 - check_floorplan: 64 checks, 0 failed; 20 chains traced, 57.70% of the core after routing.
 
+``make signoff`` from a clean checkout of commit ecbc0cb, at 8 threads with sign-off at 4 jobs, took 54
+minutes, rebuilt the layout and ended in ``SIGNOFF PASS peahen_cmp: 31 passed`` with the same figures
+line (setup_slack_ns=0.096438, hold_slack_ns=0.018208, wire_length_um=2.1154e+06). Its own checks gave the
+same results as above. The two GDS files have the same 5,270,145 records and differ only in the dates
+of the BGNLIB record and of the 374 BGNSTR records. ``make handoff`` in that checkout took one minute.
+
 The layout picture is runs/layout.png.

@@ -24,11 +24,14 @@ test_mode = 0; crossings are judged by structure, with rst_core_n listed with a 
 the kit's SRAMs are black boxes to DRC and LVS; DRC runs without density rules; power comes from activity
 without cell delays; static IR is an estimate with ideal supplies over the TopMetal1 pins.
 
-`make handoff` wrote the hand-off views from this layout: GDS, LEF abstract, netlist, both SDC files,
+`make handoff` writes the hand-off views from this layout: GDS, LEF abstract, netlist, both SDC files,
 and Liberty and SPEF for the slow and fast corners, each corner in a session of its own.
 
-Open: `make signoff` from a clean checkout has not yet finished on the commit that carries these figures,
-so the rebuild from committed files is not yet shown for run 008's flow.
+`make signoff` from a clean checkout of commit ecbc0cb rebuilt the design to GDS and ended in the same
+`SIGNOFF PASS` with the same figures, and the project's own checks passed (54 minutes at 8 threads,
+sign-off at 4 jobs). `make handoff` in that checkout wrote the views as well.
+
+Open: nothing in signoff/pending. The known weaknesses below stay.
 
 RTL freeze: the RTL was frozen at commit a3098f6 with WINDOW_DEPTH 320, 29,509 cells without ABC buffers,
 674,795 um2 of standard cells with scan, and a core of 2,026.08 x 1,013.04 um (die 2,086.56 x 1,043.28 um)
