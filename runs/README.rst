@@ -90,3 +90,12 @@ beside this table.
      - 0 KLayout markers, 0 router markers
      - 793,905 (sign-off cell area)
      - hold cut between clocks in shift, and a second ECO setup round
+   * - 009
+     - function checks only (lock, design, bench, coverage, mutants) at RTL commit 9c3e11f
+     -
+     -
+     -
+     -
+     -
+     -
+     - the five mutant survivors
