@@ -55,16 +55,20 @@ record-end array in two steps, for the setup miss that run 006 reported.
 
 ## Known weaknesses
 
-The mutant check passes, but five mutants survive the bench (`signoff` mutants, commit 9c3e11f); none is
-yet killed by a better test:
+The mutant check passes, but five mutants survive the bench (`signoff` mutants, commit 9c3e11f). Run 009
+examines each of them, and none can be caught by a test that the interface specification supports:
 
-- bit_packer hold_word without its reset: no bench run shows a difference at the ports. That the hold
-  registers are always written before they are read is argued, not proven.
-- block_buffer bank enables (three mutants: write_next_done, bank_head and bank_next stuck at 1): each only
-  adds SRAM reads that nothing uses; the bench checks the ports and does not count SRAM accesses.
-- rst_core_root stuck at 1: the reset leaves release one clk_core cycle earlier. The interface
-  specification (Clocks) guarantees nothing about the first clk_ctl edge after a core reset, so no bench
-  check can tell the two apart without asking more than the specification says.
+- bit_packer hold_word without its reset: equivalent at the ports, since every path out of the hold
+  registers names a slot pushed since the last core reset.
+- block_buffer bank enables (three mutants: write_next_done, bank_head and bank_next stuck at 1): the
+  forced enable adds reads that nothing uses and writes at or beyond the written pointer, which land on
+  dead or not yet written slots. They would corrupt a live word only at a ring occupancy of 511 words,
+  and the ring hold keeps it at or below 507 (502 measured), so they are equivalent at the ports. This
+  rests on an argument and on simulation, not on a proof.
+- rst_core_root stuck at 1: the reset leaves release one clk_core cycle earlier, so ctl_phase and the
+  AXI4-Lite ready outputs come one cycle sooner after a core reset. The interface specification
+  (Clocks and Resets) leaves that cycle free, so no bench check can tell the two apart without asking
+  more than the specification says.
 
 ## Tools
 
