@@ -31,6 +31,9 @@ and Liberty and SPEF for the slow and fast corners, each corner in a session of 
 `SIGNOFF PASS` with the same figures, and the project's own checks passed (54 minutes at 8 threads,
 sign-off at 4 jobs). `make handoff` in that checkout wrote the views as well.
 
+`make ci`, the test command, passes from a fresh clone of commit 3cef290 with an empty HOME (8 of 8 steps,
+6 minutes).
+
 Open: nothing in signoff/pending. The known weaknesses below stay.
 
 RTL freeze: the RTL was frozen at commit a3098f6 with WINDOW_DEPTH 320, 29,509 cells without ABC buffers,
