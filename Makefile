@@ -35,21 +35,31 @@ place: floorplan
 	@$(STAGE) place_shift $(FLOW_DIR) $(FLOW_DIR)/place.odb flow/report.tcl $(FLOW_LIB) constraints/$(BLOCK).shift.sdc -- \
 		env $(FLOW_ENV) REPORT_STAGE=place REPORT_MODE=shift REPORT_SDC=constraints/$(BLOCK).shift.sdc FLOW_CORNER=slow \
 		$(OPENROAD) flow/report.tcl
-	@$(STAGE) place_image $(FLOW_DIR) $(FLOW_DIR)/place.def flow/lib/image.py -- \
+	@$(STAGE) place_image $(FLOW_DIR) $(FLOW_DIR)/place.def flow/lib/image.py flow/$(BLOCK)/setup.tcl -- \
 		$(PYTHON_EXE) flow/lib/image.py $(FLOW_DIR)/place.def $(FLOW_DIR)/place.png $(LEFS)
 
 cts: place
 	@$(STAGE) cts_func $(FLOW_DIR) $(FLOW_DIR)/place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_LIB) $(SDC_FILES) -- \
-		env $(FLOW_ENV) $(OPENROAD) flow/cts.tcl
-	@$(STAGE) cts_fast $(FLOW_DIR) $(FLOW_DIR)/cts_func.odb flow/hold.tcl $(FLOW_LIB) $(SDC_FILES) -- \
-		env $(FLOW_ENV) HOLD_FROM=cts_func HOLD_TO=cts_fast HOLD_SDC_FILES="$(SDC_FILES)" FLOW_CORNER=fast \
+		env $(FLOW_ENV) FLOW_CORNER=slow $(OPENROAD) flow/cts.tcl
+	@$(STAGE) cts_hold $(FLOW_DIR) $(FLOW_DIR)/cts_func.odb flow/hold.tcl $(FLOW_LIB) $(SDC_FILES) -- \
+		env $(FLOW_ENV) HOLD_FROM=cts_func HOLD_TO=cts_hold HOLD_SDC_FILES="$(SDC_FILES)" HOLD_SCOPE=registers FLOW_CORNER="slow fast" \
 		$(OPENROAD) flow/hold.tcl
-	@$(STAGE) cts $(FLOW_DIR) $(FLOW_DIR)/cts_fast.odb flow/hold.tcl $(FLOW_LIB) $(SHIFT_SDC_FILES) -- \
-		env $(FLOW_ENV) HOLD_FROM=cts_fast HOLD_TO=cts HOLD_SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/hold.tcl
+	@$(STAGE) cts_fast $(FLOW_DIR) $(FLOW_DIR)/cts_hold.odb flow/hold.tcl $(FLOW_LIB) $(SDC_FILES) -- \
+		env $(FLOW_ENV) HOLD_FROM=cts_hold HOLD_TO=cts_fast HOLD_SDC_FILES="$(SDC_FILES)" HOLD_SCOPE=all FLOW_CORNER=fast \
+		$(OPENROAD) flow/hold.tcl
+	@$(STAGE) cts_slow $(FLOW_DIR) $(FLOW_DIR)/cts_fast.odb flow/hold.tcl $(FLOW_LIB) $(SDC_FILES) -- \
+		env $(FLOW_ENV) HOLD_FROM=cts_fast HOLD_TO=cts_slow HOLD_SDC_FILES="$(SDC_FILES)" HOLD_SCOPE=all FLOW_CORNER=slow \
+		$(OPENROAD) flow/hold.tcl
+	@$(STAGE) cts_shift_fast $(FLOW_DIR) $(FLOW_DIR)/cts_slow.odb flow/hold.tcl $(FLOW_LIB) $(SHIFT_SDC_FILES) -- \
+		env $(FLOW_ENV) HOLD_FROM=cts_slow HOLD_TO=cts_shift_fast HOLD_SDC_FILES="$(SHIFT_SDC_FILES)" HOLD_SCOPE=all FLOW_CORNER=fast \
+		$(OPENROAD) flow/hold.tcl
+	@$(STAGE) cts $(FLOW_DIR) $(FLOW_DIR)/cts_shift_fast.odb flow/hold.tcl $(FLOW_LIB) $(SHIFT_SDC_FILES) -- \
+		env $(FLOW_ENV) HOLD_FROM=cts_shift_fast HOLD_TO=cts HOLD_SDC_FILES="$(SHIFT_SDC_FILES)" HOLD_SCOPE=all FLOW_CORNER=slow \
+		$(OPENROAD) flow/hold.tcl
 
 route: cts
 	@$(STAGE) route $(FLOW_DIR) $(FLOW_DIR)/cts.odb flow/route.tcl flow/lib/eco.tcl $(FLOW_LIB) $(SDC_FILES) -- \
-		env $(FLOW_ENV) $(OPENROAD) flow/route.tcl
+		env $(FLOW_ENV) FLOW_CORNER=slow $(OPENROAD) flow/route.tcl
 
 eco: route
 	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/routed.odb flow/eco.tcl flow/lib/eco.tcl $(FLOW_LIB) $(SDC_FILES) $(SHIFT_SDC_FILES) -- \
@@ -58,7 +68,7 @@ eco: route
 gds: eco
 	@$(STAGE) gds $(FLOW_DIR) $(FLOW_DIR)/final.def flow/lib/gds.py -- \
 		$(PYTHON_EXE) flow/lib/gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(LEFS) $(GDS_LIBRARIES)
-	@$(STAGE) final_image $(FLOW_DIR) $(FLOW_DIR)/final.def flow/lib/image.py -- \
+	@$(STAGE) final_image $(FLOW_DIR) $(FLOW_DIR)/final.def flow/lib/image.py flow/$(BLOCK)/setup.tcl -- \
 		$(PYTHON_EXE) flow/lib/image.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.png $(LEFS)
 
 # timing by mode and clock, one corner a session as sign-off reads it, with congestion from a global route

@@ -12,7 +12,11 @@ source $::env(BLOCK_DIR)/clock.tcl
 source_constraints [split $::env(SDC_FILES)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
+
+# This session loads the slow corner alone and repairs setup only. Hold is repaired
+# afterwards one corner and one mode a session, because with both corners loaded a port's
+# hold check compared the slow corner's late latency with the fast corner's early one.
+repair_timing -setup -repair_tns 100
 legalize cts
 check_macros
 check_supplies

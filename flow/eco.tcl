@@ -10,8 +10,9 @@ dict set corner_libs typ [concat $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.
 set clock_slew_target 0.140
 set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# run 011 met setup by 1 ps in this stage and missed it by 0.6 ps at sign-off
-set setup_margin 0.020
+# sign-off must find at least 50 ps of setup slack; the stage repairs to more than that,
+# since its rounds time new nets on placement estimates until the next extraction
+set setup_margin 0.070
 
 # repair_timing can leave a hold miss that it cannot mend within its margin
 # (RSZ-0064, run 011); such an endpoint gets a delay cell at its pin when its
@@ -94,6 +95,10 @@ switch $step {
         set_route_layers
         set_dont_use $dont_use_cells
         read_corner_parasitics $from
+        if {"register_hold" in $repairs} {
+            leave_mixed_hold_paths
+            lappend repairs hold
+        }
 
         # found misses
         # fanout is left out, since the timer counts antenna diodes as loads
@@ -172,18 +177,25 @@ switch $step {
     stage {
         set mode_sdc [dict create func $::env(SDC_FILES) shift $::env(SHIFT_SDC_FILES)]
 
-        # a round loads one corner: with both loaded, the divided clk_ctl takes the
-        # slow latency at the fast corner too, and hold would be repaired where none misses;
-        # the second slow round judges setup on the extracted wires of the first round's
-        # new nets, which the first saw only as placement estimates
+        # A round loads one corner: with both loaded, the divided clk_ctl takes the
+        # slow latency at the fast corner too, and hold would be repaired where none misses.
+        # The one round with both corners repairs hold between registers of one clock only,
+        # so that its delay cells are placed where the slow corner's setup allows them.
+        # The second slow round judges setup on the extracted wires of the first round's
+        # new nets, which the first saw only as placement estimates. Hold rounds see no
+        # slow setup slack, so a last slow round takes back any setup that they cost.
         set database routed
         set extracted ""
         foreach {round corner mode repairs} {
-            eco_clock typ  func  clock_slew
-            eco_slow  slow func  {design setup}
-            eco_setup slow func  setup
-            eco_fast  fast func  hold
-            eco_shift fast shift hold
+            eco_clock      typ  func  clock_slew
+            eco_slow       slow func  {design setup}
+            eco_setup      slow func  setup
+            eco_hold       both func  register_hold
+            eco_fast       fast func  hold
+            eco_slow_hold  slow func  hold
+            eco_shift      fast shift hold
+            eco_shift_slow slow shift hold
+            eco_final      slow func  setup
         } {
             if {$extracted ne $database} {
                 run_session extract [list ECO_FROM $database]
@@ -191,7 +203,7 @@ switch $step {
             }
             file delete $stage_dir/$round.odb
             run_session repair [list ECO_FROM $database ECO_ROUND $round ECO_REPAIR $repairs \
-                FLOW_CORNER $corner ECO_SDC [dict get $mode_sdc $mode]]
+                FLOW_CORNER [string map {both "slow fast"} $corner] ECO_SDC [dict get $mode_sdc $mode]]
             if {[file exists $stage_dir/$round.odb]} {
                 set database $round
             }

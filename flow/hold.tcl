@@ -1,12 +1,15 @@
 source $::env(FLOW_SCRIPTS)/lib/flow.tcl
 
-# hold repair in a mode or at a corner that the main session cannot judge: with both
-# corners loaded the divided clock mixes their latencies, and in shift mode the test mux
+# hold repair for one mode at one corner: with both corners loaded the divided clock and
+# the neighbours' virtual clocks mix their latencies, and in shift mode the test mux
 # clocks clk_ctl's registers with clk_core past the divider
 set from $::env(HOLD_FROM)
 set to $::env(HOLD_TO)
 load_stage $from
 source_constraints [split $::env(HOLD_SDC_FILES)]
+if {$::env(HOLD_SCOPE) eq "registers"} {
+    leave_mixed_hold_paths
+}
 set_propagated_clock [all_clocks]
 set_rc
 set_route_layers

@@ -33,12 +33,13 @@ puts "clock trunks with double spacing: $trunks nets"
 
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/route_congestion.rpt -verbose
 
-# slews, loads and hold are repaired once more on the global route's wires, which
-# the placement's estimate undercounts at the srams' pins; the moved nets are routed again
+# slews, loads and setup are repaired once more on the global route's wires, which
+# the placement's estimate undercounts at the srams' pins; the moved nets are routed again.
+# The session loads the slow corner alone, and the eco stage repairs hold one corner a session.
 estimate_parasitics -global_routing
 set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin $slew_margin
-repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
+repair_timing -setup -repair_tns 100
 global_route -start_incremental
 legalize route
 global_route -end_incremental

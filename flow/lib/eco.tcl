@@ -196,11 +196,14 @@ proc legalize_new_cells {before stage} {
 # every net of a changed cell loses its wires and is routed afresh: kept, they
 # stopped the router with non-orthogonal wires (DRT-1010)
 proc route_eco {states round} {
-    set nets {}
+    # sorted by name, since the handles' names hold addresses that change from run to run
+    set names {}
     foreach inst [changed_instances $states] {
-        lappend nets {*}[signal_nets $inst]
+        foreach net [signal_nets $inst] {
+            lappend names [$net getName]
+        }
     }
-    set nets [lsort -unique $nets]
+    set nets [lmap name [lsort -unique $names] {[block] findNet $name}]
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {

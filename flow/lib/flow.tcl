@@ -3,10 +3,12 @@ set ::stage_dir $::env(STAGE_DIR)
 set_thread_count $::env(NUM_CORES)
 
 # a session can load one corner alone, as sign-off does: with both loaded, a
-# divided clock mixes the corners' latencies
+# divided clock mixes the corners' latencies; FLOW_CORNER is a list of corners
 proc read_libraries {} {
     if {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne ""} {
-        set ::corner_libs [dict filter $::corner_libs key $::env(FLOW_CORNER)]
+        set ::corner_libs [dict filter $::corner_libs script {corner libs} {
+            expr {$corner in $::env(FLOW_CORNER)}
+        }]
     }
     define_corners {*}[dict keys $::corner_libs]
     dict for {corner libs} $::corner_libs {
@@ -58,6 +60,20 @@ proc read_constraints {files} {
 proc source_constraints {files} {
     set ::clock_tree_built 1
     read_constraints $files
+}
+
+# A session with both corners loaded repairs hold only between registers of one clock, so
+# that each delay cell is placed knowing the slow corner's setup slack. The port paths follow
+# the neighbours' virtual clocks and the clk_core and clk_ctl paths the divided clock, whose
+# latencies such a session mixes, so they are left to the one-corner sessions.
+# The scan ports count from a register's arrival, right at every corner, and stay in.
+proc leave_mixed_hold_paths {} {
+    set_false_path -hold -from [get_ports $::virtual_clock_inputs]
+    set_false_path -hold -to [get_ports $::virtual_clock_outputs]
+    if {[llength [get_clocks -quiet clk_ctl]]} {
+        set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ctl]
+        set_false_path -hold -from [get_clocks clk_ctl] -to [get_clocks clk_core]
+    }
 }
 
 proc set_rc {} {
@@ -298,6 +314,8 @@ proc legalize {stage} {
         write_db $::stage_dir/${stage}_failed.odb
         utl::error FLW 9 "detailed placement failed, database in ${stage}_failed.odb: $message"
     }
-    optimize_mirroring
+
+    # No optimize_mirroring: from one database it mirrored 17,004 cells in three sessions and
+    # 17,006 in a fourth (run 015), and the difference carried through to the routed layout.
     check_legal_placement
 }

@@ -98,6 +98,11 @@ set clock_balance_tolerance 0.05
 set route_layers_all {Metal2 Metal3 Metal4 Metal5}
 set clock_trunk_spacing 0.42
 set hold_margin 0.05
+# ports whose budgets the constraints refer to the neighbours' virtual clocks
+set virtual_clock_inputs {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid m_axis_tready buf_stop_req
+    s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}
+set virtual_clock_outputs {s_axis_tready m_axis_* buf_stop_ack s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid
+    s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid irq_*}
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
