@@ -18,7 +18,7 @@ GDS_LIBRARIES := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
-.PHONY: synth floorplan place cts route eco gds reports congestion check-floorplan
+.PHONY: synth floorplan place cts route eco gds reports congestion check-floorplan delay-cells slack-compare
 
 synth:
 	@$(STAGE) synth $(FLOW_DIR) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/$(BLOCK)/setup.tcl -- \
@@ -90,6 +90,22 @@ congestion: $(REPORT_STAGE)
 		python3 flow/lib/congestion.py $(FLOW_DIR)/reports/$(REPORT_STAGE)_congestion_$$layer.csv \
 			$(FLOW_DIR)/reports/$(REPORT_STAGE)_congestion_$$layer.png || exit 1; \
 	done
+
+# delay cells and hold buffers of the final netlist by inserting stage and path class
+delay-cells: eco
+	env $(FLOW_ENV) FLOW_CORNER=slow $(OPENROAD) scripts/delay_cells.tcl
+
+# the flow's final slack against sign-off's, endpoint by endpoint, one mode and corner a session
+SLACK_DIR ?= build/slack_compare
+slack-compare:
+	mkdir -p $(SLACK_DIR)
+	for mode in func shift; do for corner in slow fast; do \
+		log=$(SLACK_DIR)/$${mode}_$$corner.log; \
+		env $(FLOW_ENV) FLOW_CORNER=$$corner SLACK_MODE=$$mode SLACK_SDC=constraints/$(BLOCK).$$mode.sdc \
+			SLACK_TSV=$(SLACK_DIR)/$${mode}_$$corner.tsv $(OPENROAD) scripts/slack_compare.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
+	done; done
+	python3 scripts/slack_compare.py --flow $(SLACK_DIR) --signoff $(SIGNOFF_DIR)
 
 check-floorplan: place
 	FLOORPLAN_ODB=$(FLOW_DIR)/floorplan.odb PLACED_ODB=$(FLOW_DIR)/place.odb FLOW_SETUP=flow/$(BLOCK)/setup.tcl \

@@ -9,9 +9,9 @@ set_dont_use $dont_use_cells
 source $::env(BLOCK_DIR)/clock.tcl
 
 # the port budgets count from the tree's mean arrival, so the constraints are read again
+estimate_parasitics -placement
 source_constraints [split $::env(SDC_FILES)]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # This session loads the slow corner alone and repairs setup only. Hold is repaired
 # afterwards one corner and one mode a session, because with both corners loaded a port's

@@ -78,9 +78,7 @@ switch $step {
         read_db $stage_dir/$::env(ECO_FROM).odb
         write_corner_parasitics $::env(ECO_FROM)
 
-        # the last corner written is the fast one, scaled by its factor
-        set step [expr {1.0 / [dict get $rc_corner_scale fast]}]
-        adjust_rc -cc_factor $step -gndc_factor $step
+        adjust_rc -cc_factor 1.0 -gndc_factor 1.0
         write_spef $stage_dir/$::env(ECO_FROM)_typ.spef
     }
 
@@ -89,12 +87,15 @@ switch $step {
         set round $::env(ECO_ROUND)
         set repairs $::env(ECO_REPAIR)
         load_stage $from
-        source_constraints [split $::env(ECO_SDC)]
-        set_propagated_clock [all_clocks]
         set_rc
         set_route_layers
         set_dont_use $dont_use_cells
+
+        # the constraints take the virtual clocks' latencies from the clock tree while they
+        # are read, so the parasitics come first, as sign-off reads them
         read_corner_parasitics $from
+        source_constraints [split $::env(ECO_SDC)]
+        set_propagated_clock [all_clocks]
         if {"register_hold" in $repairs} {
             leave_mixed_hold_paths
             lappend repairs hold
@@ -168,9 +169,9 @@ switch $step {
 
     report {
         load_stage final
+        read_corner_parasitics final
         source_constraints [split $::env(ECO_SDC)]
         set_propagated_clock [all_clocks]
-        read_corner_parasitics final
         report_stage eco_$::env(ECO_MODE)_$::env(FLOW_CORNER)
     }
 

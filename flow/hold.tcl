@@ -6,16 +6,18 @@ source $::env(FLOW_SCRIPTS)/lib/flow.tcl
 set from $::env(HOLD_FROM)
 set to $::env(HOLD_TO)
 load_stage $from
+set_rc
+set_route_layers
+set_dont_use $dont_use_cells
+
+# wires before constraints, since the constraints measure the clock tree as they are read
+estimate_parasitics -placement
 source_constraints [split $::env(HOLD_SDC_FILES)]
 if {$::env(HOLD_SCOPE) eq "registers"} {
     leave_mixed_hold_paths
 }
 set_propagated_clock [all_clocks]
-set_rc
-set_route_layers
-set_dont_use $dont_use_cells
 
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 legalize $to
 check_macros

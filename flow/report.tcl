@@ -4,19 +4,20 @@ set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
 set corner $::env(FLOW_CORNER)
 load_stage $stage
+set_rc
+set_route_layers
+if {$stage eq "final"} {
+    read_spef $stage_dir/final_$corner.spef
+} else {
+    estimate_parasitics -placement
+}
+
+# the constraints measure the clock tree as they are read, so they follow the wires
 if {$stage in {floorplan place}} {
     read_constraints [split $::env(REPORT_SDC)]
 } else {
     source_constraints [split $::env(REPORT_SDC)]
     set_propagated_clock [all_clocks]
-}
-set_rc
-set_route_layers
-if {$stage eq "final"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
-} else {
-    estimate_parasitics -placement
 }
 set report $stage_dir/reports/${stage}_${mode}_$corner.rpt
 file mkdir [file dirname $report]

@@ -2,8 +2,6 @@ source $::env(FLOW_SCRIPTS)/lib/flow.tcl
 source $::env(FLOW_SCRIPTS)/lib/eco.tcl
 
 load_stage cts
-source_constraints [split $::env(SDC_FILES)]
-set_propagated_clock [all_clocks]
 set_rc
 set_route_layers
 set_dont_use $dont_use_cells
@@ -37,6 +35,8 @@ global_route -congestion_iterations 50 -congestion_report_file $stage_dir/route_
 # the placement's estimate undercounts at the srams' pins; the moved nets are routed again.
 # The session loads the slow corner alone, and the eco stage repairs hold one corner a session.
 estimate_parasitics -global_routing
+source_constraints [split $::env(SDC_FILES)]
+set_propagated_clock [all_clocks]
 set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100

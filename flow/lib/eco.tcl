@@ -19,12 +19,11 @@ proc write_corner_parasitics {name} {
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::rcx_rules
-    set scale 1.0
+
+    # each adjust_rc scales the values as extracted, not the last adjusted ones
     dict for {corner factor} $::rc_corner_scale {
-        set step [expr {$factor / $scale}]
-        adjust_rc -cc_factor $step -gndc_factor $step
+        adjust_rc -cc_factor $factor -gndc_factor $factor
         write_spef $::stage_dir/${name}_$corner.spef
-        set scale $factor
     }
 }
 
