@@ -195,6 +195,7 @@ proc legalize_new_cells {before stage} {
 # every net of a changed cell loses its wires and is routed afresh: kept, they
 # stopped the router with non-orthogonal wires (DRT-1010)
 proc route_eco {states round} {
+    file delete {*}[glob -nocomplain $::stage_dir/${round}_drc*.rpt]
     # sorted by name, since the handles' names hold addresses that change from run to run
     set names {}
     foreach inst [changed_instances $states] {
@@ -210,7 +211,11 @@ proc route_eco {states round} {
         }
     }
     puts "$round: [llength $nets] nets to route again"
-    global_route -end_incremental
+
+    # The first hold round of the release 1.1 layout put 73 delay cells at SRAM pins, and the
+    # incremental global route stopped on congestion there (GRT-0116). The detailed router is
+    # left to clear it, and the round fails below if any violation remains.
+    global_route -end_incremental -allow_congestion -congestion_report_file $::stage_dir/${round}_congestion.rpt
 
     filler_placement $::fill_cells
     check_supplies
@@ -227,5 +232,10 @@ proc route_eco {states round} {
         check_supplies
         detailed_route {*}$route_args -output_drc $::stage_dir/${round}_drc_antennas.rpt
         incr count
+    }
+    foreach report [glob -nocomplain $::stage_dir/${round}_drc*.rpt] {
+        if {[file size $report]} {
+            utl::error FLW 23 "$round: the detailed route left violations, see $report"
+        }
     }
 }
