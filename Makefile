@@ -174,6 +174,21 @@ handoff-views:
 	python3 scripts/handoff_manifest.py --views $(HANDOFF_DIR) --block $(BLOCK) \
 		--commit $(HANDOFF_COMMIT) --run $(HANDOFF_RUN)
 
+# the Liberty model of each corner read back against the hand-off netlist with its SPEF
+READBACK_DIR ?= build/readback
+.PHONY: model-readback
+model-readback:
+	mkdir -p $(READBACK_DIR)
+	for corner in slow fast; do \
+		for view in netlist model; do \
+			log=$(READBACK_DIR)/$${view}_$$corner.log; \
+			env BLOCK_DIR=flow/$(BLOCK) SDC_FILES="$(SDC_FILES)" HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(READBACK_DIR) \
+				FLOW_CORNER=$$corner READBACK_VIEW=$$view sta -no_init -exit scripts/model_readback.tcl > $$log 2>&1 \
+				|| { tail -20 $$log; exit 1; }; \
+		done; \
+		python3 scripts/model_readback.py --corner $$corner --dir $(READBACK_DIR) --known scripts/model_readback.known || exit 1; \
+	done
+
 # the whole sign-off from a clean checkout: the flow to GDS, the command, then the project's own checks
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(BLOCK); \

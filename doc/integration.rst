@@ -519,12 +519,131 @@ lists each file with its kind, corner or mode, SHA-256, commit and run.
      - the stop and restart regression and every other testbench run on the final netlist, with their
        counts, seeds and verdicts
 
-No typical-corner model is delivered. The timing model has no arcs for the ports on clk_ctl (AXI4-Lite
-and interrupts), because the generated clock does not survive into the model, so the chip times those
-ports against the budgets above and the block's SDC. The SDC refers each port budget to a register inside
-the block (``-reference_pin``), which only the netlist holds. Timed from the model alone, with those
-references taken out, each budget moves by the block's clock insertion, and the scan inputs then read a
-hold miss of up to 1.34 ns that the block does not have (run 013). The chip should therefore time the
-block's ports from the netlist and SPEF, or shift the model's budgets by the virtual clocks' source
-latencies that the SDC gives as numbers.
+No typical-corner model is delivered.
 
+Timing model
+~~~~~~~~~~~~
+
+The model has an arc for every signal port that the block times in ``func``. The west, east and south ports
+and the resets have arcs against their own clock pin. clk_ctl has no pin, so the AXI4-Lite ports and the
+interrupts have their arcs against clk_core. Their values hold the whole insertion from the clk_core pin
+through the divider and the clk_ctl tree, and they are valid at the clk_core edges on which clk_ctl rises,
+which end the clk_core cycles with ctl_phase high (see ctl_phase above).
+
+An AXI4-Lite transfer therefore takes two clk_core cycles at the block's pins, and the chip must say so
+where it times the interconnect's half-rate clock against the model. It must also apply clk_ctl's setup
+uncertainty of 0.40 ns on these paths instead of the 0.20 ns of clk_core. With the interconnect's clock
+named ``clk_ctl_chip``, the lines are:
+
+.. code-block:: tcl
+
+   set_multicycle_path -setup -end 2 -from [get_clocks clk_ctl_chip] -to [get_clocks clk_core]
+   set_multicycle_path -hold -end 1 -from [get_clocks clk_ctl_chip] -to [get_clocks clk_core]
+   set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks clk_ctl_chip]
+   set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks clk_ctl_chip]
+   set_clock_uncertainty -setup 0.40 -from [get_clocks clk_ctl_chip] -to [get_clocks clk_core]
+
+The arcs are measured with the drivers and loads of the table in Port budgets, and the drivers' own delay
+is left out, since the chip's timer adds it at the pins. Setup and hold values already contain the block's
+5% on-chip variation, late data against an early clock. Clock-to-output delays are nominal, so the chip
+must derate the model's cell delays (set_timing_derate -cell_delay) as it does its own, and must not
+derate its timing checks. write_timing_model of OpenSTA writes arcs only against clocks defined on
+ports, measures at an ideal slew on every pin and sets the derates aside. The model is
+therefore that tool's output with every arc replaced by one that flow/handoff_model.tcl measures on the
+final database, and only the tool's ports, pin capacitances and clock tree paths are kept.
+
+The ports below have no arc, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - check
+     - reason
+   * - clk_core, clk_host, clk_buf
+     - both
+     - clock pins, with clock tree paths
+   * - scan_en, test_mode
+     - both
+     - held low in ``func``
+   * - s_axil_araddr[1:0], s_axil_awaddr[1:0], s_axil_wdata[31:3], s_axil_wstrb
+     - both
+     - not connected, since the registers ignore these bits
+   * - s_axil_bresp[0], s_axil_rresp[0]
+     - both
+     - tied low
+   * - scan_in, scan_out
+     - setup
+     - timed in ``shift`` only
+   * - rst_core_n, rst_host_n, rst_buf_n
+     - hold
+     - asynchronous assertion, with release through the block's synchronizers
+
+``make model-readback`` reads the model of each corner into a one-instance top and times it under the
+block's own port budgets, with clk_ctl's lines replaced by those above. Each virtual clock gets the mean
+arrival that the netlist gives, and a budget referred to a register inside the block (ctl_phase and the
+scan ports) is referred to a virtual clock whose early and late source latency are that register's clock
+arrivals. It then times the hand-off netlist with its SPEF in the same way and compares the worst setup
+and hold slack of every port. The check fails on a port that the model lacks and on a difference beyond
+20 ps that scripts/model_readback.known does not list with its cause and bound.
+
+The check passes on run 012. Every port is in the model, every difference beyond 20 ps is listed, and the
+largest unlisted difference is 17.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - slacks compared
+     - within 20 ps
+     - listed
+     - untimed in both, listed
+   * - slow
+     - 321
+     - 160
+     - 161
+     - 131
+   * - fast
+     - 321
+     - 295
+     - 26
+     - 131
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - check
+     - model minus netlist, slow (ns)
+     - fast (ns)
+   * - ctl_phase
+     - setup, hold
+     - -0.199, -0.153
+     - -0.092, -0.060
+   * - scan_out
+     - hold
+     - -0.058 to -0.153
+     - -0.027 to -0.066
+   * - scan_in
+     - hold
+     - -0.024 to -0.053
+     - -0.049 at most
+   * - s_axil_* inputs
+     - setup, hold
+     - +0.022, -0.025
+     - within 20 ps
+   * - s_axil_* outputs, irq_stop, irq_error
+     - setup, hold
+     - -0.024, +0.024
+     - within 20 ps
+   * - rst_host_n
+     - setup
+     - +0.031
+     - +0.024
+
+ctl_phase and the scan ports differ because their budgets are referred to a register on their clock's tree. The netlist credits
+the derate of the tree that the launching and the reference register share (clock reconvergence
+pessimism), and a model, whose tree is hidden behind one pin, cannot. The model is pessimistic by that
+amount. The other listed differences come from the port drivers. The model's pin capacitance is the whole
+net's, lumped, while the netlist's driver sees the extracted RC net. The sg13g2_buf_8 on clk_core is
+therefore slower in the model and the sg13g2_buf_4 on the long rst_host_n net faster.
