@@ -59,7 +59,7 @@ cts: place
 
 route: cts
 	@$(STAGE) route $(FLOW_DIR) $(FLOW_DIR)/cts.odb flow/route.tcl flow/lib/eco.tcl $(FLOW_LIB) $(SDC_FILES) -- \
-		env $(FLOW_ENV) FLOW_CORNER=slow $(OPENROAD) flow/route.tcl
+		env $(FLOW_ENV) FLOW_CORNER="slow fast" $(OPENROAD) flow/route.tcl
 
 eco: route
 	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/routed.odb flow/eco.tcl flow/lib/eco.tcl $(FLOW_LIB) $(SDC_FILES) $(SHIFT_SDC_FILES) -- \

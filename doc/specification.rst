@@ -249,6 +249,59 @@ late derate (5.67 ns) a read leaves about 1.4 ns of the 7.27 ns period for the w
 skew, about 1.0 ns of slack in all. Every SRAM read therefore lands in a register beside the macro with no
 logic before it, and the SRAM clock pins hang on the same tree branch as those registers.
 
+Timing repair
+~~~~~~~~~~~~~
+
+Sign-off times one mode at one corner in each session, and the flow repairs the same way wherever a
+mixed session would judge a path wrongly. With both corners loaded, the timer gives the divided clk_ctl
+the slow corner's latency up to the divider at the fast corner too, and a virtual clock has one early
+and one late source latency, the fast corner's and the slow corner's. A port's hold check then compared
+the slow corner's late latency with the fast corner's early one. Run 012's netlist holds 1,146 delay
+cells, 950 of them from one hold repair with both corners loaded, and 282 of all on port paths (four in
+series on every bit of s_axil_rdata).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - corners loaded
+     - repairs
+   * - after the clock tree
+     - slow
+     - setup
+   * - after the clock tree, hold between registers of one clock
+     - slow and fast
+     - hold, with the ports and the paths between clk_core and clk_ctl set aside
+   * - on the global route
+     - slow and fast
+     - slew, capacitance, setup, and hold set aside as above
+   * - every other hold path, ``func`` then ``shift``
+     - fast, then slow
+     - hold
+   * - ECO on the routed database
+     - as above, one round each, then slow once more
+     - clock-pin slew at typical, setup, hold
+
+The sessions with both corners loaded are kept because a hold repair that sees only the fast corner
+cannot see the slow corner's setup slack. Tried alone, the fast round put a 0.71 ns delay cell on
+``u_core_back.guard.read_pointer[1]``, which shares a buffer with the path to the Scheme 1 SRAM's A_MEN,
+and left that path 0.194 ns short of setup at the slow corner. Between registers of one clock the two
+corners' latencies do not mix. On the global route such a session also repairs setup, which there is
+exact for every path but the output ports, whose required time takes the fast corner's early latency of
+the virtual clock and is pessimistic by the difference of the two mean arrivals (about 0.3 to 1.0 ns).
+The ECO's slow rounds time the output ports exactly.
+
+The constraints measure the clock tree as they are read, to give each virtual clock the mean arrival at
+the port registers. Every session therefore loads its wires or parasitics first and reads the
+constraints afterwards, as sign-off does. Read the other way round, the virtual clocks took their
+latency from pin capacitance alone (vclk_ctl 1.008 ns against sign-off's 1.657 ns at the slow corner).
+The ECO extracts with the kit's OpenRCX rules and the technology LEF's cut resistances and scales each
+corner's SPEF from the extracted values (1.12 slow, 0.88 fast, 1.0 typical), as sign-off does.
+
+The ECO repairs setup to 70 ps at the slow corner, for the 50 ps that sign-off must find. Its rounds time
+the nets that they add on placement estimates until the next round extracts them. Hold is repaired to a
+margin of 50 ps at every step, because placement, clock tree and routing each move the clock arrivals.
+
 Resets
 ------
 
@@ -453,6 +506,9 @@ entries gives the entry at the low four address bits, and the high bits are kept
 register picks the group. A single 256-to-1 read missed setup by 0.82 ns in the first whole sign-off of
 the routed layout (run 006), because the array is spread across the host side of the die. Only the entry
 below the synchronized write pointer is selected, so the other groups may change while they are held.
+Each group keeps its own copy of the four low read-address bits, stepped with the read address, because
+a single copy fanned out to all 256 entries through a buffer tree that took 3.2 ns of the worst clk_core
+path of run 012.
 
 Protocol model
 --------------

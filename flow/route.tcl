@@ -31,15 +31,20 @@ puts "clock trunks with double spacing: $trunks nets"
 
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/route_congestion.rpt -verbose
 
-# slews, loads and setup are repaired once more on the global route's wires, which
-# the placement's estimate undercounts at the srams' pins; the moved nets are routed again.
-# The session loads the slow corner alone, and the eco stage repairs hold one corner a session.
+# Slews, loads, setup and hold are repaired once more on the global route's wires, which
+# the placement's estimate undercounts at the srams' pins, and the moved nets are routed again.
+# Both corners are loaded, so that hold repair sees the slow corner's setup slack. Hold at the
+# ports and between clk_core and clk_ctl, whose latencies such a session mixes, is left to the
+# eco stage's one-corner rounds. Left to the eco stage alone, hold at the SRAM pins took 73
+# delay cells there in one round, and its incremental global route overflowed (GRT-0116).
 estimate_parasitics -global_routing
 source_constraints [split $::env(SDC_FILES)]
 set_propagated_clock [all_clocks]
+leave_mixed_hold_paths
 set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 legalize route
 global_route -end_incremental

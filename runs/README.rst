@@ -144,3 +144,12 @@ beside this table.
      - 0 KLayout markers, 0 router markers
      - 795,079 (release), 795,090 (rebuild)
      - release 1.0
+   * - 015
+     - route stage twice from run 012's clock-tree database, with the database written after each step
+     -
+     -
+     -
+     -
+     -
+     -
+     - the step that made the route stage unrepeatable
