@@ -46,4 +46,7 @@ for cell in list(layout.each_cell()):
 if missing:
     sys.exit("cells without a drawn layout: " + " ".join(sorted(missing)))
 
-layout.write(stream)
+# no time stamps, so that two builds of one database give the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(stream, options)
