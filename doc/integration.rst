@@ -238,8 +238,8 @@ Pins
 ----
 
 Signal pins are 0.3 um wide and lie on Metal3 on the west and east edges and on Metal4 on the north and
-south edges. The table is written by scripts/pin_table.py from the LEF abstract of run 012, and a bus
-gives the span from its lowest to its highest bit, in bus order.
+south edges. The table is written by scripts/pin_table.py from the LEF abstract of run 012, and is the
+same from that of run 016. A bus gives the span from its lowest to its highest bit, in bus order.
 
 .. list-table::
    :header-rows: 1
@@ -481,8 +481,8 @@ The netlist with supply pins (peahen_cmp.pg.v) connects every cell to VDD and VS
 
 Static IR drop inside the block is held to 3% of each rail, 36 mV at 1.2 V, measured from its supply pins.
 The chip grid's drop from the pads down to those pins adds to it, so the chip must budget its own share so
-that the sum stays within the chip's limit. Sign-off measured 1.22 mV on VDD and 1.37 mV on VSS (0.10%
-and 0.11%) at 80.4 mW in run 012, with every stripe fed at its full length. A chip grid that reaches the
+that the sum stays within the chip's limit. Sign-off measured 1.33 mV on VDD and 1.20 mV on VSS (0.11%
+and 0.10%) at 81.3 mW in run 016, with every stripe fed at its full length. A chip grid that reaches the
 stripes only at its TopMetal2 straps adds the drop along each stripe between them, which the block's
 figure does not include.
 
@@ -587,8 +587,8 @@ arrivals. It then times the hand-off netlist with its SPEF in the same way and c
 and hold slack of every port. The check fails on a port that the model lacks and on a difference beyond
 20 ps that scripts/model_readback.known does not list with its cause and bound.
 
-The check passes on run 012. Every port is in the model, every difference beyond 20 ps is listed, and the
-largest unlisted difference is 17.6 ps.
+The check passes on the release 1.1 layout (run 016). Every port is in the model, every difference beyond
+20 ps is listed, and the largest unlisted difference is 18.5 ps (s_axil_wvalid hold at the slow corner).
 
 .. list-table::
    :header-rows: 1
@@ -600,8 +600,8 @@ largest unlisted difference is 17.6 ps.
      - untimed in both, listed
    * - slow
      - 321
-     - 160
-     - 161
+     - 295
+     - 26
      - 131
    * - fast
      - 321
@@ -618,32 +618,25 @@ largest unlisted difference is 17.6 ps.
      - fast (ns)
    * - ctl_phase
      - setup, hold
-     - -0.199, -0.153
-     - -0.092, -0.060
-   * - scan_out
+     - -0.182, -0.151
+     - -0.082, -0.060
+   * - scan_out (20 bits)
      - hold
-     - -0.058 to -0.153
-     - -0.027 to -0.066
-   * - scan_in
+     - -0.078 to -0.151
+     - -0.037 to -0.066
+   * - scan_in (3 bits)
      - hold
-     - -0.024 to -0.053
-     - -0.049 at most
-   * - s_axil_* inputs
-     - setup, hold
-     - +0.022, -0.025
-     - within 20 ps
-   * - s_axil_* outputs, irq_stop, irq_error
-     - setup, hold
-     - -0.024, +0.024
-     - within 20 ps
+     - -0.029 to -0.046
+     - -0.020 to -0.036
    * - rst_host_n
      - setup
-     - +0.031
-     - +0.024
+     - +0.033
+     - +0.026
 
 ctl_phase and the scan ports differ because their budgets are referred to a register on their clock's tree. The netlist credits
 the derate of the tree that the launching and the reference register share (clock reconvergence
 pessimism), and a model, whose tree is hidden behind one pin, cannot. The model is pessimistic by that
-amount. The other listed differences come from the port drivers. The model's pin capacitance is the whole
-net's, lumped, while the netlist's driver sees the extracted RC net. The sg13g2_buf_8 on clk_core is
-therefore slower in the model and the sg13g2_buf_4 on the long rst_host_n net faster.
+amount. The other listed difference comes from the port driver. The model's pin capacitance is the whole
+net's, lumped, while the netlist's driver sees the extracted RC net, so the sg13g2_buf_4 on the long
+rst_host_n net is faster in the model. The same effect on the sg13g2_buf_8 of clk_core moves the
+AXI4-Lite ports by about 20 ps, inside the bound on run 016 and just over it on run 012's layout.

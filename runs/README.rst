@@ -153,3 +153,12 @@ beside this table.
      -
      -
      - the step that made the route stage unrepeatable
+   * - 016
+     - whole sign-off run, then --release, on the release 1.1 layout, flow commit 1c7ba11, RTL 71d86c1
+     - +0.101 (sign-off)
+     - 0 (sign-off)
+     - +0.032 (sign-off)
+     - 0
+     - 0 KLayout markers, 0 router markers
+     - 797,939 (sign-off cell area)
+     - release 1.1 layout, with setup margin and repeatable

@@ -7,93 +7,94 @@ smaller encoded form, and sends the concatenated blocks to the buffer manager as
 clk_buf (100 MHz). Registers are reached over AXI4-Lite on clk_ctl, which the block divides from clk_core.
 It is one flat level, `peahen_cmp`, in IHP SG13G2 with six of the kit's SRAMs and a 320-byte match window.
 
-![final layout of run 012](runs/layout.png)
+![floorplan of the release 1.1 layout (run 016): SRAMs, match window region and pin edges](runs/layout.png)
 
 ## Status
 
-Signed off on the specified grid: `signoff run signoff/peahen_cmp.toml` ends in `SIGNOFF PASS peahen_cmp:
-30 passed; not applicable: frozen, rebuilt, levels, record` on the layout of run 012 (pictured above),
-built by the flow at commit 9e5b4b3 from the RTL at commit 9c3e11f with the bench at commit 5a868f9, and
-signoff/pending is empty. Its figures are in runs/signoff.csv, written by `--record` in the same run.
-Setup is met by 0.016 ns and hold by 0.032 ns, in both modes at every corner. Bench, gate-level bench,
-coverage, mutants, equivalence, crossings, DRC, LVS, power and IR pass. The project's own checks (clock
-insertion and skew, scan flush through all 20 chains, the four-state run, the floorplan and scan check
-with the Metal5 straps, and the clock-trunk spacing) pass on the same layout.
+Signed off on the specified grid: `signoff run signoff/peahen_cmp.toml --record` ends in `SIGNOFF PASS
+peahen_cmp: 30 passed; not applicable: frozen, rebuilt, levels, record` on the layout of run 016, built by
+the flow at commit 1c7ba11 from the RTL at commit 71d86c1 with the locked bench, and `--release` on it in
+`SIGNOFF PASS peahen_cmp: 31 passed`, with the record check at 20 of 20. signoff/pending is empty. The
+figures are in runs/signoff.csv. Setup is met by 0.101 ns and hold by 0.032 ns, in both modes at every
+corner. The project's own checks (scan flush through all 20 chains, clock insertion and skew, the
+four-state run, the clock-trunk spacing, and the floorplan and scan check) pass on the same layout.
 
-The power grid is the one that the requirements give: Metal1 rails, Metal5 straps across the
-standard-cell rows (2.0 um every 75.6 um per net, about 7% of the Metal5 tracks) and over the SRAMs, and
-TopMetal1 stripes as the supply pins. The clock trunks above the leaf nets are routed with double
-spacing. The specification (Floorplan, Power grid, and Clocks) derives both. Run 008's layout, signed off
-on the earlier grid without the Metal5 straps, is superseded.
+Two builds of one commit, one of them in a clean clone, gave byte-identical databases at every stage, and
+the same final.def and GDS (run 016). The step that made earlier builds differ was the placer's mirroring
+pass, which gave different results from one database in different sessions (run 015). The flow's final
+timing agrees with sign-off's on every endpoint compared (0.00 ps on the 100 worst setup and hold
+endpoints of each mode and corner, `make slack-compare`), after two fixes: each corner's SPEF is scaled
+from the extraction (the fast one had been 0.786 of nominal in place of 0.88), and every session loads its
+parasitics before the constraints, which measure the clock tree for the virtual clocks.
 
-What the checks leave out, as the tool's notes state: equivalence compares only with scan_en = 0 and
-test_mode = 0; crossings are judged by structure, with rst_core_n listed with a reason and not verified;
-the kit's SRAMs are black boxes to DRC and LVS; DRC runs without density rules; power comes from activity
-without cell delays; static IR is an estimate with ideal supplies over the TopMetal1 pins. No check here
-judges coupling on the clock nets. Sign-off's router check holds the clock trunks to the technology LEF's
-spacing and not to their double-spacing rule, so the project's own trunk_spacing check measures it on the
-routed DEF: on run 012 no other signal wire runs closer than 0.42 um alongside any of the 443 trunk nets
-(60,522 um), where run 008's layout has 2,493 trunk segments with a neighbour at 0.22 to 0.28 um.
+Hold is repaired one corner a session for the ports and for the paths between clk_core and clk_ctl, and
+with both corners loaded only between registers of one clock, where the corners' latencies do not mix
+(specification, Timing repair). The final netlist holds 584 delay cells and hold buffers, against 1,146 in
+run 012, and 80 on port paths, against 282. The Liberty model of each corner has an arc for every timed
+signal port, the AXI4-Lite ports and interrupts against clk_core, and `make model-readback` finds every
+port of run 016 within 20 ps of the netlist with its SPEF or listed with its cause.
 
-`make handoff` writes the hand-off views from this layout into build/handoff: GDS, LEF abstract, netlist
-and netlist with supply pins, Liberty and SPEF for the slow and fast corners, the SDC of each mode with
-the clock arrivals as numbers, the regression result and a manifest. On run 012 the regression result
-reads: 8 stops runs on the final netlist (two bench runs from four starts each), each with 40 clk_buf
-stops and 40 link drops in 22,112 to 23,073 clk_core cycles, 564 blocks compared with the reference model
-in all, and no block lost, repeated or corrupt. All 12 bench runs pass on the final netlist from all four
-starts and on the RTL.
+Open: 12 delay cells on port paths (s_axis_tdata and scan_in bits, inserted in `shift` at placement) would
+leave 50 to 89 ps of hold without them, so sign-off does not need them. The flow has no step that removes
+a delay cell, and they stay (run 016). The known weaknesses below stay too.
 
-`make ci`, the test command, passes from a fresh clone of commit 3ce1e82 with an empty HOME (8 of 8
-steps, 6 minutes 46 seconds at 4 threads).
+## Release 1.1
 
-## Release 1.0
-
-Release 1.0 is commit 3ce1e82, with the layout of run 012 (run 014).
+Release 1.1 is commit 39221ac, with the layout of run 016: the flow of commit 1c7ba11, the RTL of commit
+71d86c1, the locked bench, and run 016's figures in runs/signoff.csv. Commits after 39221ac add records
+and documentation, and change neither the RTL nor any stage of the flow.
 
 - `signoff run signoff/peahen_cmp.toml --release` on that layout ends in `SIGNOFF PASS peahen_cmp: 31
   passed; not applicable: frozen, rebuilt, levels`, with the record check at 20 of 20.
-- `make handoff-views` wrote the views from it, with the manifest naming commit 3ce1e82 and run
-  release-1.0. The views were read back once in fresh sessions (run 013).
-- `make signoff` from a clean clone of commit 3ce1e82, with an empty build/, took 67 minutes and ended in
-  the same `SIGNOFF PASS` with the record check at 20 of 20 and the project's own checks passing, and
-  `make handoff` there took under 3 minutes. The rebuild is not byte-identical: the route stage's output
-  differs, and setup is met by +0.003 ns against the release layout's +0.016 ns, with hold, area, power
-  and wire length within 0.01%. Run 014 gives the differences.
+- `make handoff-views` wrote the views from it (manifest run 016). The regression result reads 8 stops
+  runs on the final netlist, each with 40 clk_buf stops and 40 link drops in 22,112 to 23,073 clk_core
+  cycles, 564 blocks compared with the reference model in all, and no block lost, repeated or corrupt.
+  All 12 bench runs pass on the final netlist from four starts each and on the RTL.
+- `make signoff` and `make handoff` from a clean clone of commit 39221ac are run 017.
 
-Commits after 3ce1e82 add records, the trunk_spacing check (run on the release layout and on the clean
-rebuild, both passing) and this README entry, and change neither the RTL nor any stage of the flow.
+Changes from release 1.0: each side-array group of the input FIFO keeps its own copy of the low read
+address (run 012's worst path), the flow repairs hold by corner as above, its extraction and constraint
+loading agree with sign-off, the ECO repairs setup to 70 ps, the flow no longer mirrors cells, the GDS
+carries no time stamps, and the Liberty model times the AXI4-Lite ports and interrupts.
 
-Open: nothing in signoff/pending. The known weaknesses below stay.
+## Release 1.0
+
+Release 1.0 is commit 3ce1e82, with the layout of run 012 (run 014). `signoff run --release` on that
+layout ended in `SIGNOFF PASS peahen_cmp: 31 passed`, with setup met by 0.016 ns and hold by 0.032 ns. A
+clean rebuild of that commit gave a different routed layout with setup met by 0.003 ns (run 014), which
+run 015 traced to the mirroring pass. Its Liberty model had no arcs for the ports on clk_ctl.
 
 RTL freeze: the RTL was frozen at commit a3098f6 with WINDOW_DEPTH 320, 29,509 cells without ABC buffers,
 674,795 um2 of standard cells with scan, and a core of 2,026.08 x 1,013.04 um (die 2,086.56 x 1,043.28 um)
-at 51.9% starting utilization (run 004). One later change (commit 9c3e11f, 29,689 cells) reads the input
-record-end array in two steps, for the setup miss that run 006 reported.
+at 51.9% starting utilization (run 004). Two later changes read the input record-end array in two steps
+(commit 9c3e11f, for the setup miss of run 006) and give each of its groups its own copy of the low read
+address (commit 71d86c1, 30,149 cells by sign-off's count, for the worst path of run 012).
 
 ## Targets
 
-Figures from run 012 come from the layout of flow commit 9e5b4b3 (RTL 9c3e11f).
+Figures come from the release 1.1 layout of run 016 (flow commit 1c7ba11, RTL 71d86c1).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 137.5 MHz, setup at slow (1.08 V, 125 C) with 5% OCV | met, WNS +0.016 ns | run 012 sign-off |
-| hold | slow and fast, both modes | met, +0.032 ns | run 012 sign-off |
-| recovery and removal | every asynchronously reset flop, both corners | met in both modes | run 012 sign-off |
-| clock insertion | 2.7 ns at most | 1.582 ns (clk_core, slow) | run 012 check_clocks |
-| skew | 0.5 ns clk_core, 0.6 ns others | 0.400 ns clk_core, 0.242 ns clk_host, 0.075 ns clk_buf, 0.001 ns clk_ctl (slow) | run 012 check_clocks |
-| latency | 11 core cycles at most | 9 (bench figure block_latency_cycles) | run 012 bench |
-| throughput | one byte per core cycle | 1000 bytes per 1000 cycles | run 012 bench |
+| clock | 137.5 MHz, setup at slow (1.08 V, 125 C) with 5% OCV | met, WNS +0.101 ns | run 016 sign-off |
+| hold | slow and fast, both modes | met, +0.032 ns | run 016 sign-off |
+| recovery and removal | every asynchronously reset flop, both corners | met in both modes | run 016 sign-off |
+| clock insertion | 2.7 ns at most | 1.473 ns (clk_core, slow) | run 016 check_clocks |
+| skew | 0.5 ns clk_core, 0.6 ns others | 0.392 ns clk_core, 0.239 ns clk_host, 0.023 ns clk_buf, 0.002 ns clk_ctl (slow) | run 016 check_clocks |
+| latency | 11 core cycles at most | 9 (bench figure block_latency_cycles) | run 016 bench |
+| throughput | one byte per core cycle | 1000 bytes per 1000 cycles | run 016 bench |
 | outline | 2:1 at 52% starting utilization | core 2,026.08 x 1,013.04 um at 51.9%, die 2,086.56 x 1,043.28 um | run 004 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with Metal5 as top layer; Metal5 straps and TopMetal1 stripes, held by check_floorplan | run 012 |
-| static IR drop | 3% per rail | VDD 1.22 mV (0.10%), VSS 1.37 mV (0.11%), ideal supplies over the TopMetal1 pins | run 012 sign-off |
-| stop and restart regression | 40 clk_buf stops and 40 host drops under 50,000 cycles, RTL and final netlist | 40 and 40 in at most 23,073 cycles, no block lost, repeated or corrupt, on RTL and on the routed netlist | run 012 |
-| cells | about 31,000 | 29,681 (sign-off count), 32,441 with ABC buffers | run 012 sign-off |
-| DRC and LVS | clean, no waiver | both pass (KLayout deck without density rules) | run 012 sign-off |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with Metal5 as top layer; Metal5 straps and TopMetal1 stripes, held by check_floorplan | run 016 |
+| static IR drop | 3% per rail | VDD 1.33 mV (0.11%), VSS 1.20 mV (0.10%), ideal supplies over the TopMetal1 pins | run 016 sign-off |
+| stop and restart regression | 40 clk_buf stops and 40 host drops under 50,000 cycles, RTL and final netlist | 40 and 40 in at most 23,073 cycles, no block lost, repeated or corrupt, on RTL and on the routed netlist | run 016 |
+| cells | about 31,000 | 30,149 (sign-off count), 32,965 with ABC buffers | run 016 sign-off |
+| DRC and LVS | clean, no waiver | both pass (KLayout deck without density rules) | run 016 sign-off |
 
 ## Known weaknesses
 
-The mutant check passes, but five mutants survive the bench (`signoff` mutants, commit 9c3e11f). Run 009
-examines each of them, and none can be caught by a test that the interface specification supports:
+The mutant check passes, but five mutants survive the bench (`signoff` mutants, commit 71d86c1, the same
+five as at commit 9c3e11f). Run 009 examines each of them, and none can be caught by a test that the
+interface specification supports:
 
 - bit_packer hold_word without its reset: equivalent at the ports, since every path out of the hold
   registers names a slot pushed since the last core reset.
@@ -111,14 +112,12 @@ an hour (`make proof-occupancy`): no counterexample to 22 steps of BMC, but PDR 
 k-induction fails at depth 10 without the lemmas and stays open at depth 2 with them. The result is
 undecided, and those four survivors rest on run 009's argument and simulation.
 
-The detailed router is not repeatable here: a clean rebuild of the release commit gave a different
-routed database, and its setup margin was 2.8 ps against 15.6 ps on the release layout (run 014), so
-another rebuild could miss setup by a few picoseconds. The released views are those of run 012's layout.
+Setup margin now rests on the match window: the worst clk_core paths carry each byte from the unpacker to
+all 320 compare registers (+0.101 ns), and the match loop follows from +0.220 ns (run 016).
 
-The Liberty model has no arcs for the ports on clk_ctl (AXI4-Lite and interrupts), since the generated
-clock does not survive into the model, so the chip must time those ports from the block's SDC and the
-budgets in the integration notes. The flow's own extraction read the worst shift hold endpoint of run 011
-34 ps more optimistic than sign-off, so the ECO's margins, not its own figures, are what close timing.
+The timing model is pessimistic by up to 0.182 ns on ctl_phase and up to 0.151 ns on the scan outputs,
+whose budgets count from a register inside the block, since a model cannot credit the clock tree that the
+launching and the reference register share (integration notes, Timing model). It has no typical corner.
 
 ## Tools
 
@@ -138,6 +137,9 @@ sign-off.
 | `make model` | the two Murphi models of the crossing protocol and the replay pipeline (rumur, outside CI) |
 | `make handoff` | the flow to GDS, then `make handoff-views` |
 | `make handoff-views` | GDS, LEF abstract, netlists, Liberty, SPEF, SDC, regression result and manifest from the database in build/flow and the sign-off output in build/signoff/peahen_cmp |
+| `make model-readback` | the Liberty model of each corner against the hand-off netlist with its SPEF, port by port, after `make handoff-views` |
+| `make slack-compare` | the flow's final slack against sign-off's on the 100 worst setup and hold endpoints of each mode and corner, after a sign-off run |
+| `make delay-cells` | the delay cells and hold buffers of the final netlist by inserting stage and path class |
 | `make congestion REPORT_STAGE=cts` | a global route of a stage's database and a congestion heat map of each routing layer |
 | `make proof-occupancy` | the SymbiYosys attempt on the ring occupancy bound (outside CI) |
 
