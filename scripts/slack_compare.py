@@ -1,9 +1,3 @@
-"""Flow's final slack against sign-off's, endpoint by endpoint, per mode, corner and check.
-
-python3 scripts/slack_compare.py --flow TSV_DIR --signoff SIGNOFF_DIR [--modes func shift] [--corners slow fast]
-
-TSV_DIR holds MODE_CORNER.tsv as scripts/slack_compare.tcl writes them.
-"""
 import argparse
 import math
 import pathlib

@@ -51,6 +51,8 @@ and documentation, and change neither the RTL nor any stage of the flow.
   cycles, 564 blocks compared with the reference model in all, and no block lost, repeated or corrupt.
   All 12 bench runs pass on the final netlist from four starts each and on the RTL.
 - `make signoff` and `make handoff` from a clean clone of commit 39221ac are run 017.
+- `make ci`, the test command, passes from a fresh clone of commit fc7faaf with an empty HOME (8 of 8
+  steps, 6 minutes 49 seconds at 8 threads).
 
 Changes from release 1.0: each side-array group of the input FIFO keeps its own copy of the low read
 address (run 012's worst path), the flow repairs hold by corner as above, its extraction and constraint
