@@ -162,3 +162,12 @@ beside this table.
      - 0 KLayout markers, 0 router markers
      - 797,939 (sign-off cell area)
      - release 1.1 layout, with setup margin and repeatable
+   * - 017
+     - release 1.1 (commit 39221ac): make signoff, make handoff and make model-readback from a clean clone
+     - +0.101
+     - 0
+     - +0.032
+     - 0
+     - 0 KLayout markers, 0 router markers
+     - 797,939, the same layout as run 016
+     - release 1.1 from a clean clone

@@ -19,8 +19,8 @@ figures are in runs/signoff.csv. Setup is met by 0.101 ns and hold by 0.032 ns, 
 corner. The project's own checks (scan flush through all 20 chains, clock insertion and skew, the
 four-state run, the clock-trunk spacing, and the floorplan and scan check) pass on the same layout.
 
-Two builds of one commit, one of them in a clean clone, gave byte-identical databases at every stage, and
-the same final.def and GDS (run 016). The step that made earlier builds differ was the placer's mirroring
+Three builds of the flow, two of them in clean clones (one of the release commit), gave byte-identical
+databases at every stage, and the same final.def and GDS (runs 016 and 017). The step that made earlier builds differ was the placer's mirroring
 pass, which gave different results from one database in different sessions (run 015). The flow's final
 timing agrees with sign-off's on every endpoint compared (0.00 ps on the 100 worst setup and hold
 endpoints of each mode and corner, `make slack-compare`), after two fixes: each corner's SPEF is scaled
@@ -50,7 +50,11 @@ and documentation, and change neither the RTL nor any stage of the flow.
   runs on the final netlist, each with 40 clk_buf stops and 40 link drops in 22,112 to 23,073 clk_core
   cycles, 564 blocks compared with the reference model in all, and no block lost, repeated or corrupt.
   All 12 bench runs pass on the final netlist from four starts each and on the RTL.
-- `make signoff` and `make handoff` from a clean clone of commit 39221ac are run 017.
+- `make signoff` from a clean clone of commit 39221ac, with an empty build/, took 66 minutes and ended in
+  `SIGNOFF PASS` (lock not applicable outside the project's folder) with the record check at 20 of 20
+  and the project's own checks passing. Its final.odb, final.def, final.v and GDS are byte-identical to
+  run 016's. `make handoff` there took 5 minutes and gave the same GDS, LEF, netlist and Liberty, and
+  `make model-readback` on those views passes (run 017).
 - `make ci`, the test command, passes from a fresh clone of commit fc7faaf with an empty HOME (8 of 8
   steps, 6 minutes 49 seconds at 8 threads).
 
