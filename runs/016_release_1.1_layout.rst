@@ -3,8 +3,9 @@ Run 016: release 1.1 layout, with setup margin and repeatable
 
 RTL at commit 71d86c1, bench and cases as locked, flow at commit 1c7ba11 (the layout's databases are
 those of flow commit f83c6ad, and 1c7ba11 only writes the GDS without time stamps). Built by ``make gds
-NUM_CORES=8`` in the working checkout, and a second time in a clean clone of flow commit f83c6ad started
-beside it. ``signoff run signoff/peahen_cmp.toml -j 8 --record`` on it::
+NUM_CORES=8`` in the working checkout, and a second time beside it in a clone whose build folder started
+empty at commit 6868d96 and was brought to f83c6ad by git pull, each stage being rebuilt there when its
+inputs changed. ``signoff run signoff/peahen_cmp.toml -j 8 --record`` on it::
 
    PASS  slack        39 of 39 items passed, 127 s
    PASS  clocks       25 of 25 items passed, 309 s
@@ -258,7 +259,7 @@ Worst port hold slack, at sign-off:
 Repeatability
 -------------
 
-The clean clone and the working checkout gave byte-identical databases at every stage, sha256 (first 12
+The second clone and the working checkout gave byte-identical databases at every stage, sha256 (first 12
 hex digits):
 
 .. list-table::
@@ -696,5 +697,5 @@ Not checked
 What sign-off leaves out is as in run 012: equivalence only with scan_en = 0 and test_mode = 0, crossings
 by structure, the SRAMs as black boxes to DRC and LVS, DRC without density rules, and IR with ideal
 supplies over the TopMetal1 pins. The "hold slack without the cell" figures subtract each cell's delay
-from the slack through it and do not time the changed net. The clean clone was built beside the working
-checkout at the same thread count; the build of the release commit from a clean clone is run 017.
+from the slack through it and do not time the changed net. The second clone was built beside the working
+checkout at the same thread count; the build of the release commit from an empty folder is run 017.

@@ -29,8 +29,8 @@ checkout (run 016) and in CI.
 
 The clone's databases are those of run 016, byte for byte: final.odb 9a6aea8ec34b, final.def 66c976ca8c8a,
 final.v ad946ec793cc and final.gds f39bdbb5e7a0 (first 12 hex digits of sha256), and its routed.odb
-(34e7bdbee628) too. So three builds of the flow of commit 1c7ba11 or f83c6ad, two of them from empty
-folders, gave one layout. The hand-off views are the same as those written from run 016's layout in the
+(34e7bdbee628) too. So three builds of the same flow stages, this one from an empty folder, gave one
+layout. The hand-off views are the same as those written from run 016's layout in the
 working checkout (GDS, LEF, netlist and both Liberty models have the same hash), except for the SPEF
 files' DATE line and the run number that the SDC and the regression result name.
 

@@ -19,8 +19,8 @@ figures are in runs/signoff.csv. Setup is met by 0.101 ns and hold by 0.032 ns, 
 corner. The project's own checks (scan flush through all 20 chains, clock insertion and skew, the
 four-state run, the clock-trunk spacing, and the floorplan and scan check) pass on the same layout.
 
-Three builds of the flow, two of them in clean clones (one of the release commit), gave byte-identical
-databases at every stage, and the same final.def and GDS (runs 016 and 017). The step that made earlier builds differ was the placer's mirroring
+Three builds of the flow, one of them a clone of the release commit with an empty build folder, gave
+byte-identical databases at every stage, and the same final.def and GDS (runs 016 and 017). The step that made earlier builds differ was the placer's mirroring
 pass, which gave different results from one database in different sessions (run 015). The flow's final
 timing agrees with sign-off's on every endpoint compared (0.00 ps on the 100 worst setup and hold
 endpoints of each mode and corner, `make slack-compare`), after two fixes: each corner's SPEF is scaled
