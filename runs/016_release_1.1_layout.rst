@@ -284,8 +284,9 @@ hex digits):
    * - final.gds (flow commit 1c7ba11)
      - f39bdbb5e7a0
 
-The GDS of flow commit f83c6ad differed between the two builds only in KLayout's time stamps, so the
-writer now leaves them out. The SPEF files differ only in their DATE line. Run 015 names the step that
+The GDS files of flow commit f83c6ad differed between the two builds although both final.def files were
+the same. Written again from those DEF files without KLayout's time stamps they were identical, so the
+writer now leaves the stamps out. The SPEF files differ only in their DATE line. Run 015 names the step that
 varied before.
 
 Worst paths after the ECO
