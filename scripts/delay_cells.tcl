@@ -2,7 +2,7 @@ source $::env(FLOW_SCRIPTS)/lib/flow.tcl
 
 # the stages and eco rounds of the flow; a build of an older flow names its own
 set netlist_stages {place cts_func cts_hold cts_fast cts_slow cts_shift_fast cts routed}
-set eco_rounds {eco_clock eco_slow eco_setup eco_hold eco_fast eco_slow_hold eco_shift eco_shift_slow eco_final}
+set eco_rounds {eco_clock eco_slow eco_setup eco_hold eco_fast eco_slow_hold eco_shift eco_shift_slow eco_final eco_trim}
 if {[info exists ::env(DELAY_STAGES)]} {
     set netlist_stages $::env(DELAY_STAGES)
     set eco_rounds $::env(DELAY_ROUNDS)

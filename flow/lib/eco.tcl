@@ -195,14 +195,19 @@ proc legalize_new_cells {before stage} {
 # every net of a changed cell loses its wires and is routed afresh: kept, they
 # stopped the router with non-orthogonal wires (DRT-1010)
 proc route_eco {states round} {
-    file delete {*}[glob -nocomplain $::stage_dir/${round}_drc*.rpt]
-    # sorted by name, since the handles' names hold addresses that change from run to run
     set names {}
     foreach inst [changed_instances $states] {
         foreach net [signal_nets $inst] {
             lappend names [$net getName]
         }
     }
+    route_nets_again $names $round
+}
+
+# the named nets lose their wires and are routed afresh, with the antenna rounds
+proc route_nets_again {names round} {
+    file delete {*}[glob -nocomplain $::stage_dir/${round}_drc*.rpt]
+    # sorted by name, since the handles' names hold addresses that change from run to run
     set nets [lmap name [lsort -unique $names] {[block] findNet $name}]
     foreach net $nets {
         set wire [$net getWire]
@@ -238,4 +243,184 @@ proc route_eco {states round} {
             utl::error FLW 23 "$round: the detailed route left violations, see $report"
         }
     }
+}
+
+# Port-path delay cells. A delay cell or hold buffer lies on a port path when a chain of buffers
+# and delay cells joins it to a signal port: forward from an input, back from an output.
+proc passes_signal {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+proc is_delay_cell {inst} {
+    return [expr {[passes_signal $inst] && ([string match sg13g2_dlygate* [[$inst getMaster] getName]]
+        || [string match hold* [$inst getName]])}]
+}
+
+proc cell_net {inst direction} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
+            return $net
+        }
+    }
+    return NULL
+}
+
+# a dict of each port-path delay cell's name to its ports (a cell that drives two output
+# buffers lies on two chains); clock ports have no such chain
+proc port_delay_cells {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set cells [dict create]
+    foreach bterm [[block] getBTerms] {
+        set port [$bterm getName]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || $port in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set chain {}
+        if {[$bterm getIoType] eq "INPUT"} {
+            set nets [list $net]
+            while {[llength $nets]} {
+                set nets [lassign $nets net]
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$iterm isInputSignal] && [passes_signal $inst]} {
+                        lappend chain $inst
+                        set next [cell_net $inst output]
+                        if {$next ne "NULL"} {
+                            lappend nets $next
+                        }
+                    }
+                }
+            }
+        } elseif {[$bterm getIoType] eq "OUTPUT"} {
+            while {$net ne "NULL"} {
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "" || ![passes_signal $driver]} {
+                    break
+                }
+                lappend chain $driver
+                set net [cell_net $driver input]
+            }
+        }
+        foreach inst $chain {
+            if {[is_delay_cell $inst]} {
+                dict lappend cells [$inst getName] $port
+            }
+        }
+    }
+    return $cells
+}
+
+# the delay cells that a trimmed delay cell may become, lighter than its own
+proc lighter_delay_cells {master} {
+    set index [lsearch $::delay_cell_ladder $master]
+    if {$index <= 0} {
+        return {}
+    }
+    return [lrange $::delay_cell_ladder 0 [expr {$index - 1}]]
+}
+
+# the pin of a cell in one direction, found without a name pattern
+proc cell_pin {name direction} {
+    set pins [get_pins -of_objects [sta::find_instance $name] -filter "direction == $direction"]
+    if {[llength $pins] != 1} {
+        utl::error FLW 41 "$name has [llength $pins] $direction pins"
+    }
+    return [lindex $pins 0]
+}
+
+# the worst hold slack of the paths through a cell's output, each path less the cell's own
+# delay on it when without is 1; an empty result when no constrained path passes
+proc hold_through {name without} {
+    set out_pin [cell_pin $name output]
+    set in_name [get_full_name [cell_pin $name input]]
+    set out_name [get_full_name $out_pin]
+    set worst ""
+    foreach through {-rise_through -fall_through} {
+        foreach path [find_timing_paths -path_delay min $through $out_pin -group_path_count 1 -endpoint_path_count 1] {
+            set value [get_property $path slack]
+            if {$without} {
+                set before ""
+                set delay ""
+                foreach point [get_property $path points] {
+                    set pin [get_full_name [get_property $point pin]]
+                    if {$pin eq $in_name} {
+                        set before [get_property $point arrival]
+                    } elseif {$pin eq $out_name && $before ne ""} {
+                        set delay [expr {[get_property $point arrival] - $before}]
+                    }
+                }
+                if {$delay eq ""} {
+                    utl::error FLW 42 "no delay of $name on its worst hold path"
+                }
+                set value [expr {$value - $delay}]
+            }
+            if {$worst eq "" || $value < $worst} {
+                set worst $value
+            }
+        }
+    }
+    return $worst
+}
+
+# the worst hold slack of the paths through a net, empty when none is constrained
+proc hold_through_net {name} {
+    set worst ""
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+        utl::error FLW 46 "no net $name"
+    }
+    foreach path [find_timing_paths -path_delay min -through [list $net] -group_path_count 1 -endpoint_path_count 1] {
+        set value [get_property $path slack]
+        if {$worst eq "" || $value < $worst} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
+# takes a delay cell out, joining its two nets into the one that holds a port, or else
+# into its input's; the name of the joined net
+proc remove_delay_cell {name} {
+    set inst [[block] findInst $name]
+    set in_net [cell_net $inst input]
+    set out_net [cell_net $inst output]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} {
+        utl::error FLW 43 "$name is not connected on both sides"
+    }
+    if {[llength [$in_net getBTerms]] && [llength [$out_net getBTerms]]} {
+        utl::error FLW 44 "$name joins two ports"
+    }
+    if {[llength [$out_net getBTerms]]} {
+        set keep $out_net
+        set drop $in_net
+    } else {
+        set keep $in_net
+        set drop $out_net
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm [$drop getITerms] {
+        $iterm disconnect
+        $iterm connect $keep
+    }
+    if {[llength [$drop getITerms]] || [llength [$drop getBTerms]]} {
+        utl::error FLW 45 "net [$drop getName] of $name still has terminals"
+    }
+    odb::dbNet_destroy $drop
+    return [$keep getName]
 }
