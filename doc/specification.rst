@@ -302,6 +302,18 @@ The ECO repairs setup to 70 ps at the slow corner, for the 50 ps that sign-off m
 the nets that they add on placement estimates until the next round extracts them. Hold is repaired to a
 margin of 50 ps at every step, because placement, clock tree and routing each move the clock arrivals.
 
+After the last round, the ECO trims the delay cells on port paths, those that a chain of buffers and
+delay cells joins to a signal port. Four sessions, ``func`` and ``shift`` at the slow and the fast
+corner, time each such cell on the extracted wires: the worst hold slack through it less its own delay
+on that path, and the worst hold slack through it as each lighter delay cell (sg13g2_dlygate4sd1_1 and
+sd2_1). The trim takes the cell out, or makes it the lightest cell, whose worst slack over the four
+sessions is at least 20 ps, and leaves it where none is, one cell per port. The 50 ps repair margin is not
+kept here: no later step moves a clock arrival, and the flow's slack on the extracted wires equals
+sign-off's, so the margin has only the estimate to cover, the merged net of a removed cell or the pins of
+a lighter one. A check per mode and corner on the final wires then fails the stage if a trimmed path has
+negative hold slack. Delay cells between registers, at macro pins and on the crossings keep the repair
+margin.
+
 Resets
 ------
 
