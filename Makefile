@@ -107,6 +107,20 @@ slack-compare:
 	done; done
 	python3 scripts/slack_compare.py --flow $(SLACK_DIR) --signoff $(SIGNOFF_DIR)
 
+# the worst hold slack at each signal port, one mode and corner a session, and the worst of each
+PORT_HOLD_DIR ?= build/port_hold
+.PHONY: port-hold
+port-hold:
+	mkdir -p $(PORT_HOLD_DIR)
+	for mode in func shift; do for corner in slow fast; do \
+		log=$(PORT_HOLD_DIR)/$${mode}_$$corner.log; \
+		env $(FLOW_ENV) FLOW_CORNER=$$corner PORT_MODE=$$mode PORT_SDC=constraints/$(BLOCK).$$mode.sdc \
+			PORT_TSV=$(PORT_HOLD_DIR)/$${mode}_$$corner.tsv $(OPENROAD) scripts/port_hold.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
+		sort -t '	' -k3 -g $(PORT_HOLD_DIR)/$${mode}_$$corner.tsv | grep -v '^#\|^port\|untimed' | head -1 \
+			| sed "s/^/$$mode $$corner worst: /"; \
+	done; done
+
 check-floorplan: place
 	FLOORPLAN_ODB=$(FLOW_DIR)/floorplan.odb PLACED_ODB=$(FLOW_DIR)/place.odb FLOW_SETUP=flow/$(BLOCK)/setup.tcl \
 		$(OPENROAD) scripts/check_floorplan.tcl

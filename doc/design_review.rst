@@ -10,8 +10,8 @@ Every serious finding is covered by a testbench run, a case, one of the project'
 model. The testbench runs are workload, stops, core_reset, host_reset, buf_reset, registers and format.
 The scripts are check_clocks (insertion and skew), check_floorplan, scan_flush and fourstate. The models
 are crossing and replay. Every bench run passes on the RTL and, through sign-off's gate-level runs, on
-the final routed netlist from three random starts and from all ones (runs 008, 012 and 016). Both models
-pass. check_clocks, scan_flush (20 of 20 chains) and fourstate pass on the final layout of run 016, and
+the final routed netlist from three random starts and from all ones (runs 008, 012, 016 and 018). Both models
+pass. check_clocks, scan_flush (20 of 20 chains) and fourstate pass on the final layout of run 018, and
 check_floorplan on its floorplan, placement and routed database.
 
 Review of the plan

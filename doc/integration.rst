@@ -239,7 +239,7 @@ Pins
 
 Signal pins are 0.3 um wide and lie on Metal3 on the west and east edges and on Metal4 on the north and
 south edges. The table is written by scripts/pin_table.py from the LEF abstract of run 012, and is the
-same from that of run 016. A bus gives the span from its lowest to its highest bit, in bus order.
+same from those of runs 016 and 018. A bus gives the span from its lowest to its highest bit, in bus order.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +482,7 @@ The netlist with supply pins (peahen_cmp.pg.v) connects every cell to VDD and VS
 Static IR drop inside the block is held to 3% of each rail, 36 mV at 1.2 V, measured from its supply pins.
 The chip grid's drop from the pads down to those pins adds to it, so the chip must budget its own share so
 that the sum stays within the chip's limit. Sign-off measured 1.33 mV on VDD and 1.20 mV on VSS (0.11%
-and 0.10%) at 81.3 mW in run 016, with every stripe fed at its full length. A chip grid that reaches the
+and 0.10%) at 81.3 mW in run 018, with every stripe fed at its full length. A chip grid that reaches the
 stripes only at its TopMetal2 straps adds the drop along each stripe between them, which the block's
 figure does not include.
 
@@ -587,8 +587,9 @@ arrivals. It then times the hand-off netlist with its SPEF in the same way and c
 and hold slack of every port. The check fails on a port that the model lacks and on a difference beyond
 20 ps that scripts/model_readback.known does not list with its cause and bound.
 
-The check passes on the release 1.1 layout (run 016). Every port is in the model, every difference beyond
-20 ps is listed, and the largest unlisted difference is 18.5 ps (s_axil_wvalid hold at the slow corner).
+The check passes on the release 1.2 layout (run 018). Every port is in the model, every difference beyond
+20 ps is listed, and the largest unlisted differences are 18.6 ps at the slow corner (s_axil_wvalid hold)
+and 19.9 ps at the fast one (scan_in[15] hold, which the list would also cover).
 
 .. list-table::
    :header-rows: 1
@@ -605,8 +606,8 @@ The check passes on the release 1.1 layout (run 016). Every port is in the model
      - 131
    * - fast
      - 321
-     - 295
-     - 26
+     - 296
+     - 25
      - 131
 
 .. list-table::
@@ -639,4 +640,4 @@ pessimism), and a model, whose tree is hidden behind one pin, cannot. The model 
 amount. The other listed difference comes from the port driver. The model's pin capacitance is the whole
 net's, lumped, while the netlist's driver sees the extracted RC net, so the sg13g2_buf_4 on the long
 rst_host_n net is faster in the model. The same effect on the sg13g2_buf_8 of clk_core moves the
-AXI4-Lite ports by about 20 ps, inside the bound on run 016 and just over it on run 012's layout.
+AXI4-Lite ports by about 20 ps, inside the bound on runs 016 and 018 and just over it on run 012's layout.

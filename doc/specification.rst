@@ -820,5 +820,5 @@ The cell count, WINDOW_DEPTH and the outline were fixed at RTL freeze from the m
      - about 1,990 x 995 um
      - 2,026.08 x 1,013.04 um, die 2,086.56 x 1,043.28 um
 
-The routed layout of run 016, on the grid above, holds 30,149 cells by sign-off's count, 797,939 um2 of
+The routed layout of run 018, on the grid above, holds 30,149 cells by sign-off's count, 797,275 um2 of
 standard cells and 57.9% of the core after routing.

@@ -171,3 +171,13 @@ beside this table.
      - 0 KLayout markers, 0 router markers
      - 797,939, the same layout as run 016
      - release 1.1 from a clean clone
+   * - 018
+     - ECO with the trim of port-path delay cells, whole sign-off run, then --release, on the release 1.2
+       layout, flow commit 3c33085, RTL 71d86c1; make signoff from a clean clone of 3c33085
+     - +0.101 (sign-off)
+     - 0 (sign-off)
+     - +0.021 (sign-off)
+     - 0
+     - 0 KLayout markers, 0 router markers
+     - 797,275 (sign-off cell area)
+     - release 1.2 layout, port-path delay cells trimmed
