@@ -62,7 +62,7 @@ The detailed route of the trim ended with 0 violations and 0 antenna violations.
      - 7
      - made sd1_1
 
-Each of the 44 cells that stay would leave negative hold slack if taken out. The two kept as sd3_1
+By the need step's estimate, each of the 44 cells that stay would leave negative hold slack if taken out. The two kept as sd3_1
 (``hold15287`` on s_axil_rdata[0], ``hold15290`` on s_axil_rdata[5]) bind in ``shift`` at the slow
 corner, where sd2_1 was estimated at +0.0104 and +0.0196 ns, under the 20 ps.
 
@@ -211,6 +211,48 @@ the cts stages at two threads before the route stage was stopped, which had not 
 The rebuilt synth.v, place.odb and cts.odb are byte-identical to the eight-thread ones (63dfe6b75439,
 7d17c94c65cd, 5fa7bc1120fd), so the files that sign-off read did not change. The delay-cell census was
 then taken by running scripts/delay_cells.tcl directly.
+
+From a clean clone
+------------------
+
+A clone of commit 3c33085, with build/ a link to an empty cache folder and HOME an empty folder, ran
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=6``, then ``make handoff HANDOFF_RUN=018`` and ``make
+model-readback``, beside the working checkout's sign-off runs and a CI run. Commit 3c33085 has the RTL,
+constraints, flow and sign-off configuration of the release commit; later commits add the port-hold
+target to the Makefile, records and documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - make signoff (flow to GDS, sign-off, the project's own checks)
+     - 4,350 s, 73 minutes (route 1,230 s, ECO 1,616 s)
+   * - make handoff (views of the built layout)
+     - 260 s
+   * - make model-readback
+     - about 70 s
+
+``make signoff`` ended in::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS peahen_cmp: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+and scan_flush (20 of 20), check_clocks (4 of 4 at each corner), fourstate, trunk_spacing and
+check_floorplan passed. The record check there compared with runs/signoff.csv as commit 3c33085 holds
+it, which is run 016's, and passed. The lock check has nothing to compare outside the project's folder.
+
+The clone's routed.odb (34e7bdbee628), final.odb (93936ee66c48), final.def (23fd6587376f), final.v
+(d867a831fa53) and final.gds (10502c31f39f) are those of the working checkout, byte for byte. Of its
+hand-off views, the GDS, LEF, both netlists and both Liberty models have the working checkout's hashes;
+the SPEF files differ in their DATE line only, the SDC files in the commit that their first line names,
+and the regression result in the folder names that it reads. ``make model-readback`` on the clone's
+views printed the same two lines as above.
+
+``make ci``, the test command, passed from a fresh clone of commit eeab64d with an empty HOME: 8 of 8
+steps in 5 minutes 45 seconds.
+
+Release 1.2 is commit be61698, the tree on which ``--release`` ran.
 
 Worst paths after the ECO
 -------------------------

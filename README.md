@@ -7,42 +7,77 @@ smaller encoded form, and sends the concatenated blocks to the buffer manager as
 clk_buf (100 MHz). Registers are reached over AXI4-Lite on clk_ctl, which the block divides from clk_core.
 It is one flat level, `peahen_cmp`, in IHP SG13G2 with six of the kit's SRAMs and a 320-byte match window.
 
-![floorplan of the release 1.1 layout (run 016): SRAMs, match window region and pin edges](runs/layout.png)
+![floorplan of the release 1.2 layout (run 018): SRAMs, match window region and pin edges](runs/layout.png)
 
 ## Status
 
 Signed off on the specified grid: `signoff run signoff/peahen_cmp.toml --record` ends in `SIGNOFF PASS
-peahen_cmp: 30 passed; not applicable: frozen, rebuilt, levels, record` on the layout of run 016, built by
-the flow at commit 1c7ba11 from the RTL at commit 71d86c1 with the locked bench, and `--release` on it in
+peahen_cmp: 30 passed; not applicable: frozen, rebuilt, levels, record` on the layout of run 018, built by
+the flow at commit 3c33085 from the RTL at commit 71d86c1 with the locked bench, and `--release` on it in
 `SIGNOFF PASS peahen_cmp: 31 passed`, with the record check at 20 of 20. signoff/pending is empty. The
-figures are in runs/signoff.csv. Setup is met by 0.101 ns and hold by 0.032 ns, in both modes at every
+figures are in runs/signoff.csv. Setup is met by 0.101 ns and hold by 0.021 ns, in both modes at every
 corner. The project's own checks (scan flush through all 20 chains, clock insertion and skew, the
 four-state run, the clock-trunk spacing, and the floorplan and scan check) pass on the same layout.
 
-Three builds of the flow, one of them a clone of the release commit with an empty build folder, gave
-byte-identical databases at every stage, and the same final.def and GDS (runs 016 and 017). The step that made earlier builds differ was the placer's mirroring
-pass, which gave different results from one database in different sessions (run 015). The flow's final
-timing agrees with sign-off's on every endpoint compared (0.00 ps on the 100 worst setup and hold
-endpoints of each mode and corner, `make slack-compare`), after two fixes: each corner's SPEF is scaled
-from the extraction (the fast one had been 0.786 of nominal in place of 0.88), and every session loads its
-parasitics before the constraints, which measure the clock tree for the virtual clocks.
+Builds of the flow repeat byte for byte: three builds of release 1.1's flow, one of them a clone with an
+empty build folder, gave the same databases at every stage (runs 016 and 017), and a clone of release
+1.2's flow with an empty build folder gave run 018's final database, DEF, netlist and GDS (run 018).
+The step that made earlier builds differ was the placer's mirroring pass, which gave different results
+from one database in different sessions (run 015). The flow's final timing agrees with sign-off's on
+every endpoint compared (0.00 ps on the 100 worst setup and hold endpoints of each mode and corner, `make
+slack-compare`, run 018), after two fixes: each corner's SPEF is scaled from the extraction (the fast one
+had been 0.786 of nominal in place of 0.88), and every session loads its parasitics before the
+constraints, which measure the clock tree for the virtual clocks.
 
 Hold is repaired one corner a session for the ports and for the paths between clk_core and clk_ctl, and
-with both corners loaded only between registers of one clock, where the corners' latencies do not mix
-(specification, Timing repair). The final netlist holds 584 delay cells and hold buffers, against 1,146 in
-run 012, and 80 on port paths, against 282. The Liberty model of each corner has an arc for every timed
-signal port, the AXI4-Lite ports and interrupts against clk_core, and `make model-readback` finds every
-port of run 016 within 20 ps of the netlist with its SPEF or listed with its cause.
+with both corners loaded only between registers of one clock, where the corners' latencies do not mix.
+After the last ECO round, the flow trims the delay cells on port paths: each is timed without it and as
+each lighter delay cell, in both modes at both corners, and is taken out or made lighter where 20 ps of
+hold remain (specification, Timing repair). Of run 016's 80 port-path cells, 36 were taken out and 42
+made lighter; by the trim's estimate, each of the 44 that stay would leave negative hold slack without
+it. The final netlist holds 548 delay cells and hold buffers (8,872 um2), against 584 in run 016 and
+1,146 in run 012. The Liberty model of each corner has an arc for every timed signal port, the AXI4-Lite ports and interrupts
+against clk_core, and `make model-readback` finds every port of run 018 within 20 ps of the netlist with
+its SPEF or listed with its cause.
 
-Open: 12 delay cells on port paths (s_axis_tdata and scan_in bits, inserted in `shift` at placement) would
-leave 50 to 89 ps of hold without them, so sign-off does not need them. The flow has no step that removes
-a delay cell, and they stay (run 016). The known weaknesses below stay too.
+Open: the known weaknesses below. Two port cells (s_axil_rdata[0] and [5]) stay the heaviest delay cell,
+where the next lighter one was estimated to leave 10.4 and 19.6 ps of hold slack, under the trim's 20 ps
+margin (run 018). The trim covers the port paths only: the 504 delay cells between registers, at macro
+pins and on the crossings keep the repair margin of 50 ps and were not timed without it.
+
+## Release 1.2
+
+Release 1.2 is commit be61698, with the layout of run 018: the flow of commit 3c33085, the RTL of
+commit 71d86c1, the locked bench, and run 018's figures in runs/signoff.csv. Commits after be61698 add
+records, documentation and the `make port-hold` report, and change neither the RTL nor any stage of the
+flow.
+
+- `signoff run signoff/peahen_cmp.toml --release` on that layout ends in `SIGNOFF PASS peahen_cmp: 31
+  passed; not applicable: frozen, rebuilt, levels`, with the record check at 20 of 20.
+- `make handoff-views` wrote the views from it (manifest run 018). The LEF abstract is the same as
+  release 1.1's. The regression result reads 8 stops runs on the final netlist, each with 40 clk_buf
+  stops and 40 link drops in 22,112 to 23,073 clk_core cycles, 564 blocks compared with the reference
+  model in all, and no block lost, repeated or corrupt. All 12 bench runs pass on the final netlist from
+  four starts each and on the RTL. `make model-readback` passes on those views.
+- `make signoff` from a clean clone of commit 3c33085 (the RTL, constraints, flow and sign-off
+  configuration of the release commit), with an empty build/ and HOME, took 73 minutes and ended in
+  `SIGNOFF PASS` (lock not applicable outside the project's folder), with the project's own checks
+  passing. Its final.odb, final.def, final.v and GDS are byte-identical to run 018's. `make handoff` there
+  took 4 minutes and gave the same GDS, LEF, netlists and Liberty, and `make model-readback` on those
+  views passes (run 018).
+- `make ci`, the test command, passes from a fresh clone of commit eeab64d with an empty HOME (8 of 8
+  steps, 5 minutes 45 seconds at 8 threads).
+
+Changes from release 1.1: the ECO's last step trims the port-path delay cells (36 taken out, 42 made
+lighter), which takes 664 um2 of standard cells and 6 uW; hold slack falls from 0.032 to 0.021 ns, on the
+trimmed s_axil_rdata[6] path. `make port-hold` reports the worst hold slack at each port.
 
 ## Release 1.1
 
 Release 1.1 is commit 39221ac, with the layout of run 016: the flow of commit 1c7ba11, the RTL of commit
-71d86c1, the locked bench, and run 016's figures in runs/signoff.csv. Commits after 39221ac add records
-and documentation, and change neither the RTL nor any stage of the flow.
+71d86c1, the locked bench, and run 016's figures (runs/signoff.csv at that commit). Setup was met by
+0.101 ns and hold by 0.032 ns, and 80 delay cells sat on port paths, 12 of which sign-off did not need
+(run 016); release 1.2 trims them.
 
 - `signoff run signoff/peahen_cmp.toml --release` on that layout ends in `SIGNOFF PASS peahen_cmp: 31
   passed; not applicable: frozen, rebuilt, levels`, with the record check at 20 of 20.
@@ -78,23 +113,23 @@ address (commit 71d86c1, 30,149 cells by sign-off's count, for the worst path of
 
 ## Targets
 
-Figures come from the release 1.1 layout of run 016 (flow commit 1c7ba11, RTL 71d86c1).
+Figures come from the release 1.2 layout of run 018 (flow commit 3c33085, RTL 71d86c1).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 137.5 MHz, setup at slow (1.08 V, 125 C) with 5% OCV | met, WNS +0.101 ns | run 016 sign-off |
-| hold | slow and fast, both modes | met, +0.032 ns | run 016 sign-off |
-| recovery and removal | every asynchronously reset flop, both corners | met in both modes | run 016 sign-off |
-| clock insertion | 2.7 ns at most | 1.473 ns (clk_core, slow) | run 016 check_clocks |
-| skew | 0.5 ns clk_core, 0.6 ns others | 0.392 ns clk_core, 0.239 ns clk_host, 0.023 ns clk_buf, 0.002 ns clk_ctl (slow) | run 016 check_clocks |
-| latency | 11 core cycles at most | 9 (bench figure block_latency_cycles) | run 016 bench |
-| throughput | one byte per core cycle | 1000 bytes per 1000 cycles | run 016 bench |
+| clock | 137.5 MHz, setup at slow (1.08 V, 125 C) with 5% OCV | met, WNS +0.101 ns | run 018 sign-off |
+| hold | slow and fast, both modes | met, +0.021 ns | run 018 sign-off |
+| recovery and removal | every asynchronously reset flop, both corners | met in both modes | run 018 sign-off |
+| clock insertion | 2.7 ns at most | 1.473 ns (clk_core, slow) | run 018 check_clocks |
+| skew | 0.5 ns clk_core, 0.6 ns others | 0.392 ns clk_core, 0.239 ns clk_host, 0.023 ns clk_buf, 0.002 ns clk_ctl (slow) | run 018 check_clocks |
+| latency | 11 core cycles at most | 9 (bench figure block_latency_cycles) | run 018 bench |
+| throughput | one byte per core cycle | 1000 bytes per 1000 cycles | run 018 bench |
 | outline | 2:1 at 52% starting utilization | core 2,026.08 x 1,013.04 um at 51.9%, die 2,086.56 x 1,043.28 um | run 004 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with Metal5 as top layer; Metal5 straps and TopMetal1 stripes, held by check_floorplan | run 016 |
-| static IR drop | 3% per rail | VDD 1.33 mV (0.11%), VSS 1.20 mV (0.10%), ideal supplies over the TopMetal1 pins | run 016 sign-off |
-| stop and restart regression | 40 clk_buf stops and 40 host drops under 50,000 cycles, RTL and final netlist | 40 and 40 in at most 23,073 cycles, no block lost, repeated or corrupt, on RTL and on the routed netlist | run 016 |
-| cells | about 31,000 | 30,149 (sign-off count), 32,965 with ABC buffers | run 016 sign-off |
-| DRC and LVS | clean, no waiver | both pass (KLayout deck without density rules) | run 016 sign-off |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with Metal5 as top layer; Metal5 straps and TopMetal1 stripes, held by check_floorplan | run 018 |
+| static IR drop | 3% per rail | VDD 1.33 mV (0.11%), VSS 1.20 mV (0.10%), ideal supplies over the TopMetal1 pins | run 018 sign-off |
+| stop and restart regression | 40 clk_buf stops and 40 host drops under 50,000 cycles, RTL and final netlist | 40 and 40 in at most 23,073 cycles, no block lost, repeated or corrupt, on RTL and on the routed netlist | run 018 |
+| cells | about 31,000 | 30,149 (sign-off count), 32,965 with ABC buffers | run 018 sign-off |
+| DRC and LVS | clean, no waiver | both pass (KLayout deck without density rules) | run 018 sign-off |
 
 ## Known weaknesses
 
@@ -146,11 +181,12 @@ sign-off.
 | `make model-readback` | the Liberty model of each corner against the hand-off netlist with its SPEF, port by port, after `make handoff-views` |
 | `make slack-compare` | the flow's final slack against sign-off's on the 100 worst setup and hold endpoints of each mode and corner, after a sign-off run |
 | `make delay-cells` | the delay cells and hold buffers of the final netlist by inserting stage and path class |
+| `make port-hold` | the worst hold slack at each signal port, one mode and corner a session, on the final database |
 | `make congestion REPORT_STAGE=cts` | a global route of a stage's database and a congestion heat map of each routing layer |
 | `make proof-occupancy` | the SymbiYosys attempt on the ring occupancy bound (outside CI) |
 
 A stage is redone only when the content of its inputs or its command changes, so a target that builds on
-a stage (congestion, reports, check-floorplan) must be given the flow's NUM_CORES, or it rebuilds the
+a stage (congestion, reports, check-floorplan, delay-cells) must be given the flow's NUM_CORES, or it rebuilds the
 stages below it at another thread count. Results go to build/, which may be a link
 to a cache folder.
 
