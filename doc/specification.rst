@@ -281,6 +281,9 @@ series on every bit of s_axil_rdata).
    * - ECO on the routed database
      - as above, one round each, then slow once more
      - clock-pin slew at typical, setup, hold
+   * - trim after the last ECO round
+     - each mode at each corner, one a session
+     - takes out or makes lighter the port-path delay cells that leave 20 ps of hold
 
 The sessions with both corners loaded are kept because a hold repair that sees only the fast corner
 cannot see the slow corner's setup slack. Tried alone, the fast round put a 0.71 ns delay cell on
