@@ -168,7 +168,7 @@ handoff-views:
 	mkdir -p $(HANDOFF_DIR)
 	rm -f $(HANDOFF_DIR)/*
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(BLOCK).gds
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		env $(HANDOFF_ENV) FLOW_CORNER=$$corner $(OPENROAD) flow/handoff.tcl || exit 1; \
 	done
 	for mode in func shift; do \
@@ -193,7 +193,7 @@ READBACK_DIR ?= build/readback
 .PHONY: model-readback
 model-readback:
 	mkdir -p $(READBACK_DIR)
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		for view in netlist model; do \
 			log=$(READBACK_DIR)/$${view}_$$corner.log; \
 			env BLOCK_DIR=flow/$(BLOCK) SDC_FILES="$(SDC_FILES)" HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(READBACK_DIR) \

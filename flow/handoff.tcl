@@ -6,6 +6,9 @@ source $::env(FLOW_SCRIPTS)/handoff_lef.tcl
 set corner $::env(FLOW_CORNER)
 set views $::env(HANDOFF_DIR)
 file mkdir $views
+if {$corner eq "typ"} {
+    source $::env(BLOCK_DIR)/typical.tcl
+}
 load_stage final
 
 # extraction changes the database, so the corner-free views are written first
@@ -18,6 +21,11 @@ if {$corner eq "slow"} {
 
 set_rc
 write_corner_parasitics handoff
+if {$corner eq "typ"} {
+    # adjust_rc scales the values as extracted, so 1.0 gives the nominal RC
+    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
+    write_spef $stage_dir/handoff_typ.spef
+}
 read_corner_parasitics handoff
 file copy -force $stage_dir/handoff_$corner.spef $views/${design_name}_$corner.spef
 

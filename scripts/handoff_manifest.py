@@ -12,7 +12,7 @@ def expected_views(block):
         (f"{block}.v", "netlist", "-"),
         (f"{block}.pg.v", "netlist with supply pins", "-"),
     ]
-    for corner in ("slow", "fast"):
+    for corner in ("slow", "typ", "fast"):
         views.append((f"{block}_{corner}.spef", "spef", corner))
         views.append((f"{block}_{corner}.lib", "liberty", corner))
     for mode in ("func", "shift"):

@@ -2,6 +2,9 @@
 # model in a one-instance top, under the block's port budgets at one corner
 source $::env(BLOCK_DIR)/setup.tcl
 set corner $::env(FLOW_CORNER)
+if {$corner eq "typ"} {
+    source $::env(BLOCK_DIR)/typical.tcl
+}
 set view $::env(READBACK_VIEW)
 set views $::env(HANDOFF_DIR)
 set out $::env(READBACK_DIR)
