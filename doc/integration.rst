@@ -507,11 +507,11 @@ lists each file with its kind, corner or mode, SHA-256, commit and run.
      - final netlist with the scan chains stitched
    * - peahen_cmp.pg.v
      - the same netlist with VDD and VSS ports and supply pins on every cell, for the chip's LVS
-   * - peahen_cmp_slow.lib, peahen_cmp_fast.lib
-     - timing model in ``func`` at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, each
-       written in a session of its own
-   * - peahen_cmp_slow.spef, peahen_cmp_fast.spef
-     - parasitics of the final database at the same corners
+   * - peahen_cmp_slow.lib, peahen_cmp_typ.lib, peahen_cmp_fast.lib
+     - timing model in ``func`` at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+       -40 C) corners, each written in a session that loads that corner alone
+   * - peahen_cmp_slow.spef, peahen_cmp_typ.spef, peahen_cmp_fast.spef
+     - parasitics of the final database at the same corners (extracted RC scaled by 1.12, 1.0 and 0.88)
    * - peahen_cmp.func.sdc, peahen_cmp.shift.sdc
      - the block's constraints by mode, with the virtual clocks' source latencies as numbers from the
        final database (late from the slow corner, early from the fast), readable by any SDC reader
@@ -519,7 +519,9 @@ lists each file with its kind, corner or mode, SHA-256, commit and run.
      - the stop and restart regression and every other testbench run on the final netlist, with their
        counts, seeds and verdicts
 
-No typical-corner model is delivered.
+The typical model and SPEF are for estimates, such as the chip's typical power and timing. The block is
+signed off at the slow and fast corners only, and its typical model rests on the kit's typical views of
+the cells and SRAMs.
 
 Timing model
 ~~~~~~~~~~~~
@@ -587,9 +589,10 @@ arrivals. It then times the hand-off netlist with its SPEF in the same way and c
 and hold slack of every port. The check fails on a port that the model lacks and on a difference beyond
 20 ps that scripts/model_readback.known does not list with its cause and bound.
 
-The check passes on the release 1.2 layout (run 018). Every port is in the model, every difference beyond
-20 ps is listed, and the largest unlisted differences are 18.6 ps at the slow corner (s_axil_wvalid hold)
-and 19.9 ps at the fast one (scan_in[15] hold, which the list would also cover).
+The check passes on the release 1.2 layout at the slow and fast corners (run 018) and at the typical
+one, added in run 019. Every port is in the model, every difference beyond 20 ps is listed, and the
+largest unlisted differences are 18.6 ps at the slow corner and 16.5 ps at the typical one (s_axil_wvalid
+hold), and 19.9 ps at the fast one (scan_in[15] hold, which the list would also cover).
 
 .. list-table::
    :header-rows: 1
@@ -600,6 +603,11 @@ and 19.9 ps at the fast one (scan_in[15] hold, which the list would also cover).
      - listed
      - untimed in both, listed
    * - slow
+     - 321
+     - 295
+     - 26
+     - 131
+   * - typical
      - 321
      - 295
      - 26
@@ -616,23 +624,28 @@ and 19.9 ps at the fast one (scan_in[15] hold, which the list would also cover).
    * - ports
      - check
      - model minus netlist, slow (ns)
+     - typical (ns)
      - fast (ns)
    * - ctl_phase
      - setup, hold
      - -0.182, -0.151
+     - -0.119, -0.091
      - -0.082, -0.060
    * - scan_out (20 bits)
      - hold
      - -0.078 to -0.151
+     - -0.052 to -0.093
      - -0.037 to -0.066
-   * - scan_in (3 bits)
+   * - scan_in (3 bits at slow and typical, 2 at fast)
      - hold
-     - -0.029 to -0.046
-     - -0.020 to -0.036
+     - -0.029 to -0.045
+     - -0.025 to -0.041
+     - -0.024 to -0.036
    * - rst_host_n
      - setup
      - +0.033
-     - +0.026
+     - +0.029
+     - +0.025
 
 ctl_phase and the scan ports differ because their budgets are referred to a register on their clock's tree. The netlist credits
 the derate of the tree that the launching and the reference register share (clock reconvergence

@@ -181,3 +181,12 @@ beside this table.
      - 0 KLayout markers, 0 router markers
      - 797,275 (sign-off cell area)
      - release 1.2 layout, port-path delay cells trimmed
+   * - 019
+     - hand-off views with a typical-corner model on the release 1.2 layout (run 018), flow commit dc607d5
+     -
+     -
+     -
+     -
+     -
+     - 797,275, the layout of run 018
+     - a typical-corner timing model of the release 1.2 layout

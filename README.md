@@ -59,6 +59,9 @@ flow.
   stops and 40 link drops in 22,112 to 23,073 clk_core cycles, 564 blocks compared with the reference
   model in all, and no block lost, repeated or corrupt. All 12 bench runs pass on the final netlist from
   four starts each and on the RTL. `make model-readback` passes on those views.
+- From commit dc607d5, `make handoff-views` also writes a typical-corner Liberty model and SPEF of the
+  same layout, and `make model-readback` passes at all three corners (run 019); the slow and fast models
+  are byte-identical to run 018's.
 - `make signoff` from a clean clone of commit 3c33085 (the RTL, constraints, flow and sign-off
   configuration of the release commit), with an empty build/ and HOME, took 73 minutes and ended in
   `SIGNOFF PASS` (lock not applicable outside the project's folder), with the project's own checks
@@ -158,7 +161,9 @@ all 320 compare registers (+0.101 ns), and the match loop follows from +0.220 ns
 
 The timing model is pessimistic by up to 0.182 ns on ctl_phase and up to 0.151 ns on the scan outputs,
 whose budgets count from a register inside the block, since a model cannot credit the clock tree that the
-launching and the reference register share (integration notes, Timing model). It has no typical corner.
+launching and the reference register share (integration notes, Timing model). Its typical corner (run
+019) rests on the kit's typical views and is for estimates: sign-off times setup and hold at the slow and
+fast corners only.
 
 ## Tools
 
@@ -177,7 +182,7 @@ sign-off.
 | `make signoff` | the flow from a clean checkout to GDS, then the whole `signoff` run and the project's own checks |
 | `make model` | the two Murphi models of the crossing protocol and the replay pipeline (rumur, outside CI) |
 | `make handoff` | the flow to GDS, then `make handoff-views` |
-| `make handoff-views` | GDS, LEF abstract, netlists, Liberty, SPEF, SDC, regression result and manifest from the database in build/flow and the sign-off output in build/signoff/peahen_cmp |
+| `make handoff-views` | GDS, LEF abstract, netlists, Liberty and SPEF at the slow, typical and fast corners, SDC, regression result and manifest from the database in build/flow and the sign-off output in build/signoff/peahen_cmp |
 | `make model-readback` | the Liberty model of each corner against the hand-off netlist with its SPEF, port by port, after `make handoff-views` |
 | `make slack-compare` | the flow's final slack against sign-off's on the 100 worst setup and hold endpoints of each mode and corner, after a sign-off run |
 | `make delay-cells` | the delay cells and hold buffers of the final netlist by inserting stage and path class |
