@@ -49,8 +49,8 @@ pins and on the crossings keep the repair margin of 50 ps and were not timed wit
 
 Release 1.2 is commit be61698, with the layout of run 018: the flow of commit 3c33085, the RTL of
 commit 71d86c1, the locked bench, and run 018's figures in runs/signoff.csv. Commits after be61698 add
-records, documentation and the `make port-hold` report, and change neither the RTL nor any stage of the
-flow.
+records, documentation, the `make port-hold` report and a typical-corner hand-off view, and change
+neither the RTL nor any stage of the flow.
 
 - `signoff run signoff/peahen_cmp.toml --release` on that layout ends in `SIGNOFF PASS peahen_cmp: 31
   passed; not applicable: frozen, rebuilt, levels`, with the record check at 20 of 20.
