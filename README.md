@@ -36,9 +36,9 @@ each lighter delay cell, in both modes at both corners, and is taken out or made
 hold remain (specification, Timing repair). Of run 016's 80 port-path cells, 36 were taken out and 42
 made lighter; by the trim's estimate, each of the 44 that stay would leave negative hold slack without
 it. The final netlist holds 548 delay cells and hold buffers (8,872 um2), against 584 in run 016 and
-1,146 in run 012. The Liberty model of each corner has an arc for every timed signal port, the AXI4-Lite ports and interrupts
-against clk_core, and `make model-readback` finds every port of run 018 within 20 ps of the netlist with
-its SPEF or listed with its cause.
+1,146 in run 012. The Liberty model of each corner (slow, typical and fast) has an arc for every timed
+signal port, the AXI4-Lite ports and interrupts against clk_core, and `make model-readback` finds every
+port of the layout within 20 ps of the netlist with its SPEF or listed with its cause (runs 018 and 019).
 
 Open: the known weaknesses below. Two port cells (s_axil_rdata[0] and [5]) stay the heaviest delay cell,
 where the next lighter one was estimated to leave 10.4 and 19.6 ps of hold slack, under the trim's 20 ps
@@ -79,8 +79,8 @@ trimmed s_axil_rdata[6] path. `make port-hold` reports the worst hold slack at e
 
 Release 1.1 is commit 39221ac, with the layout of run 016: the flow of commit 1c7ba11, the RTL of commit
 71d86c1, the locked bench, and run 016's figures (runs/signoff.csv at that commit). Setup was met by
-0.101 ns and hold by 0.032 ns, and 80 delay cells sat on port paths, 12 of which sign-off did not need
-(run 016); release 1.2 trims them.
+0.101 ns and hold by 0.032 ns, and 80 delay cells sat on port paths (run 016), of which release 1.2 takes
+out 36 and makes 42 lighter.
 
 - `signoff run signoff/peahen_cmp.toml --release` on that layout ends in `SIGNOFF PASS peahen_cmp: 31
   passed; not applicable: frozen, rebuilt, levels`, with the record check at 20 of 20.
