@@ -44,6 +44,9 @@ Results
 The largest unlisted difference at the typical corner is 16.5 ps (s_axil_wvalid hold). The integration
 notes give the listed differences at each corner.
 
+``make ci`` passed from a fresh clone of commit 765a875, which holds this change, with an empty HOME:
+8 of 8 steps in 6 minutes 34 seconds.
+
 Not checked
 -----------
 

@@ -68,8 +68,8 @@ neither the RTL nor any stage of the flow.
   passing. Its final.odb, final.def, final.v and GDS are byte-identical to run 018's. `make handoff` there
   took 4 minutes and gave the same GDS, LEF, netlists and Liberty, and `make model-readback` on those
   views passes (run 018).
-- `make ci`, the test command, passes from a fresh clone of commit eeab64d with an empty HOME (8 of 8
-  steps, 5 minutes 45 seconds at 8 threads).
+- `make ci`, the test command, passes from fresh clones of commits eeab64d and 765a875 with an empty
+  HOME (8 of 8 steps, in 5 minutes 45 seconds and 6 minutes 34 seconds at 8 threads).
 
 Changes from release 1.1: the ECO's last step trims the port-path delay cells (36 taken out, 42 made
 lighter), which takes 664 um2 of standard cells and 6 uW; hold slack falls from 0.032 to 0.021 ns, on the
