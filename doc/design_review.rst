@@ -193,6 +193,70 @@ Review of the fixed plan
        after it.
      - registers (a core reset at each step of a read and a write) and core_reset
 
+Review of the forced Scheme 2 change
+------------------------------------
+
+The change of release 1.3 (CTRL.FORCE_SCHEME2, made as a functional ECO on the release 1.2 layout) was
+reviewed in the same way before any work on it, with the requirements, the plan, and the released design's
+documents and RTL. The forced decision adds one gate and no register at cycle 6, so the block latency stays
+at 9 cycles. The largest forced form is 13 + 4,608 bits, 145 words, and three of them fit the 512-word ring.
+Both rings take every block and are released together, so the ring occupancy does not depend on the choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - Forced, all-zero data: a 512-byte record (128 words in Scheme 2, about 171 cycles of replay)
+       followed by four 16-byte records. Queue count plus the current entry reaches ENTRY_LIMIT 5 and
+       the core holds for about 100 cycles. Release 1.2 does the same behind an incompressible full
+       block.
+     - serious
+     - The entry queue is deepened so that no record of 16 bytes or more waits on it. The depth is
+       derived in the specification from the 145-word form and 16-byte records.
+     - short_records (forced and unforced, figure short_records_bytes_per_1000_cycles, goal 1000), also
+       run unforced on the release 1.2 RTL to record its miss
+   * - 23
+     - A new flop joined to the nearest clock leaf lands on a gated branch (the input FIFO read
+       register's), so it misses the first byte of a record that starts in a word loaded earlier, or on
+       a leaf that already drives eight sinks against the fanout limit of eight.
+     - serious
+     - Each new flop is clocked from an ungated leaf of its own clock with fewer than eight sinks, or
+       from a new leaf buffer listed under the frozen exceptions.
+     - sign-off equiv, electrical and frozen on the ECO layout, and check_clocks
+   * - 24
+     - A new clk_core flop beside the input FIFO is nearest to a clk_host chain (16 to 18). The
+       floorplan check fails that chain, and the shift constraints leave hold between the two clocks
+       untimed.
+     - serious
+     - Each new flop joins the nearest chain of its own clock (0 to 15 for clk_core and clk_ctl), and
+       its shift hold is repaired.
+     - check_floorplan and scan_flush on the ECO netlist, sign-off slack in shift
+   * - 25
+     - clk_buf is stopped and the input FIFO holds 64 records of 16 bytes accepted while the bit was 0.
+       Firmware sets FORCE_SCHEME2, and after the restart all 64 are forced. The moment at which the
+       core takes a first byte is no port event and its lag is unbounded, so a boundary stated as one
+       record or a window of cycles can neither be met nor checked.
+     - serious
+     - The rule is stated in port events: forced if the record's first beat is accepted after the write
+       is accepted, not forced if its first output word was transferred before, either in between,
+       never mixed.
+     - force_switch (writes at random points in mid-traffic and during a clk_buf stop, every record
+       checked with a setting that the rule allows)
+   * - 26
+     - The bit is sampled at the unpacker, but the ECO's new path was routed to the guard. A write
+       between a one-byte record's byte (cycle 3) and its decision (cycle 6) would then force that
+       record against the stated rule, and the route is about 1.5 mm against 0.8 mm.
+     - minor
+     - The unpacker is the sampling point and the endpoint of the new clk_ctl to clk_core path, which is
+       timed with no exception.
+     - force_switch, and the timing of the new path in the ECO's run record
+
 Figures recomputed and found to hold
 ------------------------------------
 

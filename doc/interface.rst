@@ -396,6 +396,13 @@ cost of each scheme is its size plus 13 if it is not F; Scheme 1 is chosen if it
 Scheme 2 (so a tie goes to Scheme 2), and a Scheme 1 or Scheme 2 symbol is emitted if the chosen scheme is
 not F. The chosen scheme is then in force.
 
+A record is forced when CTRL.FORCE_SCHEME2 applies to it (see Registers for which records it applies to).
+Every block of a forced record is committed in Scheme 2 whatever b1 and b2 are: the first block after a
+history reset starts with Reset 2, a block with Scheme 1 in force starts with the Scheme 2 symbol, and any
+other block has no control symbol. Both schemes still encode every byte and the history advances as for any
+other record, so a forced record changes the bytes of no later record, only the scheme in force after it.
+A record is forced or not as a whole, never block by block.
+
 Buffer stop handshake
 ---------------------
 
@@ -428,13 +435,13 @@ a core reset (see Resets).
      - CTRL
      - RW
      - 0
-     - 0 ENABLE
+     - 0 ENABLE, 1 FORCE_SCHEME2
    * - 0x04
      - STATUS
      - RO
      - 0x10
-     - 0 STOPPED, 1 REALIGN, 2 DROP, 3 SCHEME (scheme in force, 0 for Scheme 1), 4 HISTORY_RESET (next
-       record starts with a Reset symbol)
+     - 0 STOPPED, 1 REALIGN, 2 DROP, 3 SCHEME (scheme in force, 0 for Scheme 1, so 1 once a forced block
+       is committed), 4 HISTORY_RESET (next record starts with a Reset symbol)
    * - 0x08
      - IRQ_STATUS
      - RW1C
@@ -464,12 +471,27 @@ a core reset (see Resets).
      - EXPANDED
      - RW0
      - 0
-     - blocks committed in Scheme 2, wraps
+     - blocks committed in Scheme 2, forced blocks included, wraps
    * - 0x20
      - ABORTS
      - RW0
      - 0
      - records aborted, wraps
+
+CTRL.FORCE_SCHEME2 makes every block of a record a Scheme 2 block (see Expansion guard). It applies per
+record and is taken by the core when it takes the record's first byte from the input FIFO. That moment is
+not visible at any port, so the records that a change of the bit reaches are defined by port events, counted
+from the clk_ctl edge at which the write to CTRL is accepted (AWVALID, WVALID, AWREADY and WREADY high):
+
+- a record whose first beat is accepted on s_axis after that edge follows the new value;
+- a record whose first output word was transferred on m_axis before that edge follows the old value;
+- a record between the two follows one of them, chosen by the block, and every one of its blocks follows
+  the same value.
+
+Note that the records in between can be many: while clk_buf is stopped the input FIFO can hold every record
+accepted before the write. Software that needs a given record forced sets the bit before the record's first
+beat is sent. The bit is cleared by a core reset, with ENABLE. A host reset and a buffer reset leave it
+unchanged, so the first record after a link drop starts with Reset 2 when the bit is set.
 
 RW0 registers are counts that any write clears to 0, whatever its data. STATUS.REALIGN is high from a core
 reset until both FIFOs have been realigned, which needs clk_host and clk_buf edges, so it stays high while
@@ -486,6 +508,8 @@ Where requests meet:
 - A write that clears a counter loses no event and counts none twice: an event in the clk_core cycle in
   which the clear takes effect, or later, is counted after the clear.
 - A read and a write accepted in the same cycle on one address return the value from before the write.
+- A write that changes CTRL.FORCE_SCHEME2 while records are in flight reaches them by the record rule
+  above: later records follow the new value, earlier ones the old, and no record is mixed.
 - The slave accepts a write only when AWVALID and WVALID are both high, and takes AW and W in the same
   cycle. It holds one write and one read outstanding at most; AWREADY and WREADY stay low while BVALID is
   high, and ARREADY stays low while RVALID is high. The order between a read and a write is free otherwise.
@@ -555,5 +579,6 @@ the first word of the block's chosen form is written into the output FIFO. Witho
 output FIFO and no stall) it is at most 11 cycles.
 
 The core takes one byte per clk_core cycle across block and record ends for every record of 16 bytes or
-more, whatever the data. It stalls only while the output FIFO or a buffer ring is full, for the record-end
+more, whatever the data and whether the records are forced or not, short records behind full blocks
+included. It stalls only while the output FIFO or a buffer ring is full, for the record-end
 symbols of records shorter than 16 bytes, or while a drop is handled.
