@@ -188,6 +188,140 @@ write data.
 The worst case is 9 cycles against the limit of 11, which leaves two cycles. Any register added on this
 path must be paid for from them. The testbench measures every uncontended block.
 
+Forced Scheme 2
+---------------
+
+CTRL.FORCE_SCHEME2 makes the guard commit every block of a record in Scheme 2, for drives that write
+SLDC with compression turned off. The bit is the clk_ctl register ``ctrl_force_scheme2`` in
+``ctl_regs``, read and written at CTRL bit 1 and reset to 0 by the clk_ctl reset with ENABLE. It applies to
+whole records. Which records a write reaches is stated in port events in the interface specification.
+
+Sampling
+~~~~~~~~
+
+The unpacker samples the bit when the core takes a record's first byte from the input FIFO, that is, the
+first byte presented while ``record_start`` is set. That byte carries the bit itself, and the unpacker
+keeps it in ``record_force`` for the rest of the record. The record's last byte and an abort set
+``record_start`` again, so the next record takes a new sample. From the unpacker the sample travels with
+the byte flags through the Scheme 2 encoder to the block decision. The cycles below are those of the
+latency table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - signal or register
+     - content
+   * - 3
+     - ``byte_force`` (unpacker, no register)
+     - FORCE_SCHEME2 at the record's first byte, ``record_force`` at every other byte
+   * - 4
+     - ``stage_force`` (Scheme 2 encoder)
+     - beside ``stage_block_end`` and ``stage_record_end``
+   * - 5
+     - ``s2_size_force`` (Scheme 2 encoder)
+     - loaded at each block end with ``s2_size``, read by the guard as ``size_force`` with
+       ``size_valid``, ``size_first`` and ``size_record_end``
+
+Every byte of a record carries the same value, and each block's decision reads the value of the byte that
+ends the block. All blocks of a record therefore follow the sample taken at its first byte, and a record
+is never mixed. A write to CTRL while a record is in the core takes effect at the next record whose first
+byte is taken after it. A host reset leaves the bit as it is, and the record after a link drop takes a
+new sample at its first byte.
+
+Forced decision
+~~~~~~~~~~~~~~~
+
+In a forced block the decision's ``choose_s2`` is driven high by one OR gate, whatever the two sizes. The
+symbol logic is unchanged and follows the scheme in force:
+
+- the first block after a history reset (``size_first``) starts with Reset 2;
+- a block with Scheme 1 in force starts with the Scheme 2 symbol;
+- any other block has no symbol.
+
+Both encoders, both packers and both rings keep working on every byte, and the history advances under both
+schemes. A forced record therefore changes no later record's bytes, only the scheme in force after it.
+A forced block is a block committed in Scheme 2, so it is counted by EXPANDED, and STATUS.SCHEME reads 1
+once one has been committed. The flag reaches the guard in cycle 5 with the block sizes and no register is
+added, so the latency stays at 9 cycles.
+
+Register path
+~~~~~~~~~~~~~
+
+``ctrl_force_scheme2`` drives the unpacker's first-byte select, and its paths end at ``stage_force`` and
+``record_force``. They are ordinary clk_ctl to clk_core paths, like the counter clears. clk_ctl is divided
+from clk_core, so its launching edge is a clk_core edge and the paths are timed in one clk_core period.
+The route from the register file to the unpacker is estimated at about 1.5 mm. There is no timing
+exception on these paths.
+
+Entry queue
+~~~~~~~~~~~
+
+The guard replays one decided block at a time from its current entry and queues the blocks decided
+meanwhile in an entry queue of QUEUE_DEPTH places. core_hold rises when the current entry and the queued
+ones reach ENTRY_LIMIT. Up to four entries are already on their way when it rises, so the queue holds at
+most ENTRY_LIMIT + 3 entries, and ENTRY_LIMIT is QUEUE_DEPTH - 3. A forced full block has a form of 128 to
+145 words at any compressibility. Release 1.2 (QUEUE_DEPTH 8, ENTRY_LIMIT 5) holds the core behind such a
+block when short records follow it. Unforced, this needs an incompressible block. The depth below keeps
+every record of 16 bytes or more from waiting.
+
+The replay reads at most three cycles in four, so W ring words take ceil(4W/3) - 1 cycles. The symbol
+chunk is issued with the first read. The fixed overhead was measured in a directed
+simulation of the RTL that is not kept in the repository, and the bound that it gives is checked by the
+short_records run. It is one cycle for an End of Record chunk that does not fit the last word, and
+one idle cycle before the next entry is loaded, since an entry is loaded only into an idle replay. The
+replay time R below runs from the block's decision to the load of the next entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - ring words
+     - R (cycles)
+   * - 512 bytes of 0xFF behind Reset 2 at a record end (13 + 4,608 + 13 bits, 145 words)
+     - 144
+     - 191 + 1 + 1 = 193
+   * - the same block with the record going on
+     - 144
+     - 191 + 1 = 192
+   * - 512 random bytes at a record end, in Scheme 2 with a few escapes
+     - 129
+     - 171 + 1 = 172
+   * - 16-byte record of 0xFF, forced
+     - 5
+     - 6 + 1 = 7
+   * - any 16-byte record (at most 16 x 9 + 13 + 13 = 170 bits)
+     - 5
+     - at most 6 + 1 + 1 + 1 = 9, with an End of Record chunk and a pad chunk
+
+Blocks are decided in input order at one byte a cycle, so the time between two decisions is the later
+block's length in bytes. With every record of 16 bytes or more, two decisions come closer than 16 cycles
+only where a record longer than 512 bytes ends with a block of fewer than 16 bytes after a full block.
+Such pairs are at least 512 cycles apart. A block of n bytes, with n from 16 to 512, replays in fewer
+than n cycles, so records longer than 16 bytes join the queue more slowly than 16-byte records and leave
+it faster. The worst case is a record of 513 bytes followed by 16-byte records, with decisions at t,
+t + 1, t + 17, t + 33 and so on. A full block is decided at least 512 cycles after the decision before it.
+The replay is idle after a reset. If it is idle at one full block's decision, the blocks decided before the
+next one need at most 193 + 32 x 9 = 481 cycles of replay, so it is idle again at the next full block's
+decision. While a block replays for R cycles, at most 1 + floor((R - 1) / 16) entries
+join the queue. For R = 193 that is 13, and the current entry and the queue reach at most 14.
+
+No record of 16 bytes or more waits if ENTRY_LIMIT is at least 15, which needs QUEUE_DEPTH 18, so
+QUEUE_DEPTH is 18 and ENTRY_LIMIT 15. The head and tail pointers are 5 bits wide and wrap from 17 to 0.
+core_hold would rise behind a 16-byte stream only for a replay of 209 cycles or more, which leaves 16 cycles
+beyond the longest form. After the long replay each further 16-byte record adds at most 9 cycles of replay
+in 16, so the queue drains. During the longest replay each ring holds the long block's form, at most 13
+forms of 5 words and the block being encoded, about 215 words against RING_LIMIT 500, so the rings do not
+hold the core in this case. A depth of 32 would keep the pointers plain counters, but its 24 extra entries
+of 53 bits cost more than twice the area of the ten added here, all of it placed into the released layout.
+
+Release 1.2's limit of 5 is reached when the fourth record is queued behind the long block. Behind an
+incompressible 512-byte record the 16-byte records are decided at t + 16, 32, 48 and 64, core_hold rises
+at t + 66 and falls after the next entry is loaded at t + 172, so the core waits 107 cycles. The testbench
+run short_records measures the rate of short records behind full blocks (FIGURE
+short_records_bytes_per_1000_cycles). The queue grows from 8 to 18 entries of 53 bits, 530 more flops with
+their write enables and read multiplexers. No other size changes.
+
 Clocks
 ------
 
