@@ -148,6 +148,11 @@ early: place
 
 include formal/model.mk
 
+# functional ECO of release 1.3 on the release 1.2 layout: patched copy, its synthesis, the change list
+# and the layout ECO
+include eco/force_scheme2/layout.mk
+include eco/force_scheme2/eco.mk
+
 ci:
 	scripts/ci.sh
 
