@@ -129,10 +129,17 @@ check-floorplan: place
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci bench model model-test fourstate scan-flush early signoff handoff
+.PHONY: eco-bench ci bench model model-test fourstate scan-flush early signoff handoff
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function
+
+ECO_SIGNOFF_CONFIG := signoff/$(BLOCK)-force_scheme2.toml
+
+# the same checks on the ECO's patched copy, whose bench adds the forced and short-record runs
+eco-bench: eco-copy
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff-eco-function
 
 model-test:
 	python3 -m unittest model.test_sldc

@@ -24,6 +24,7 @@ step() {
 
 step lock signoff lock
 step function make bench
+step eco-function make eco-bench
 step model-test make model-test
 step fourstate make fourstate
 step place make place
