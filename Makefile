@@ -225,4 +225,21 @@ signoff: gds
 		python3 scripts/trunk_spacing.py $(FLOW_DIR)/final.def || status=1; \
 		FLOORPLAN_ODB=$(FLOW_DIR)/floorplan.odb PLACED_ODB=$(FLOW_DIR)/place.odb ROUTED_ODB=$(FLOW_DIR)/final.odb \
 			FLOW_SETUP=flow/$(BLOCK)/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+		$(MAKE) eco-signoff || status=1; \
+		exit $$status
+
+# the ECO on the frozen database, its sign-off and the project's own checks on the ECO layout
+ECO_LAYOUT := build/force_scheme2/layout
+.PHONY: eco-signoff
+eco-signoff:
+	$(MAKE) eco-changes; \
+		status=$$?; \
+		[ $$status -eq 0 ] && { $(MAKE) eco-layout-gds || status=1; }; \
+		signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(BLOCK)-force_scheme2 || status=1; \
+		scripts/scan_flush.sh $(ECO_LAYOUT)/final.v || status=1; \
+		CHECK_CLOCKS_OUT=$(ECO_LAYOUT)/check_clocks scripts/check_clocks.sh $(ECO_LAYOUT)/final.odb || status=1; \
+		scripts/fourstate.sh $(ECO_LAYOUT)/final.v || status=1; \
+		python3 scripts/trunk_spacing.py $(ECO_LAYOUT)/final.def || status=1; \
+		FLOORPLAN_ODB=$(FLOW_DIR)/floorplan.odb PLACED_ODB=$(FLOW_DIR)/place.odb ROUTED_ODB=$(ECO_LAYOUT)/final.odb \
+			FLOW_SETUP=flow/$(BLOCK)/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 		exit $$status

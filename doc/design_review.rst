@@ -256,6 +256,14 @@ Both rings take every block and are released together, so the ring occupancy doe
      - The unpacker is the sampling point and the endpoint of the new clk_ctl to clk_core path, which is
        timed with no exception.
      - force_switch, and the timing of the new path in the ECO's run record
+   * - 27
+     - The review found that the clk_core chains stay short with a few more flops. The queue of 18
+       entries adds 542 flops to the 5,963 on chains 0 to 15, 6,505 against 16 chains of 400, so chains
+       1 to 15 hold 407 flops (found by check_floorplan on the ECO placement, not by the review).
+     - serious
+     - None yet. The scan ports are frozen, so the queue must take fewer flops (narrower entries). Open
+       in the README.
+     - check_floorplan on the ECO layout (run 021)
 
 Figures recomputed and found to hold
 ------------------------------------

@@ -190,3 +190,21 @@ beside this table.
      -
      - 797,275, the layout of run 018
      - a typical-corner timing model of the release 1.2 layout
+   * - 020
+     - make gds from a clean clone of commit 2c8115a (release 1.2's design)
+     -
+     -
+     -
+     -
+     -
+     - 797,275, the layout of run 018 byte for byte
+     - the frozen release 1.2 database rebuilt for the functional ECO
+   * - 021
+     - forced Scheme 2 ECO: function passes on the patched RTL; layout ECO placed, global route not converging
+     - -18.225 placed (flow, slow)
+     - -10,634 placed (flow, slow)
+     - -0.518 placed
+     - 30,965
+     - 38,532 router violations at 60%, stopped
+     - 6,875 cells added, 2,495 removed
+     - forced Scheme 2 as a functional ECO, function closed and layout not converging

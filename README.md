@@ -11,7 +11,12 @@ It is one flat level, `peahen_cmp`, in IHP SG13G2 with six of the kit's SRAMs an
 
 ## Status
 
-Signed off on the specified grid: `signoff run signoff/peahen_cmp.toml --record` ends in `SIGNOFF PASS
+Release 1.2 (below) is the signed-off layout. Release 1.3 adds CTRL.FORCE_SCHEME2, which commits every
+block of a record in Scheme 2, and a deeper entry queue in the expansion guard, as a functional ECO on the
+release 1.2 layout. Its function is done and checked on the patched RTL, but its layout is not: release 1.3
+is open and not signed off (section Release 1.3, functional ECO).
+
+Release 1.2 is signed off on the specified grid: `signoff run signoff/peahen_cmp.toml --record` ends in `SIGNOFF PASS
 peahen_cmp: 30 passed; not applicable: frozen, rebuilt, levels, record` on the layout of run 018, built by
 the flow at commit 3c33085 from the RTL at commit 71d86c1 with the locked bench, and `--release` on it in
 `SIGNOFF PASS peahen_cmp: 31 passed`, with the record check at 20 of 20. signoff/pending is empty. The
@@ -44,6 +49,56 @@ Open: the known weaknesses below. Two port cells (s_axil_rdata[0] and [5]) stay 
 where the next lighter one was estimated to leave 10.4 and 19.6 ps of hold slack, under the trim's 20 ps
 margin (run 018). The trim covers the port paths only: the 504 delay cells between registers, at macro
 pins and on the crossings keep the repair margin of 50 ps and were not timed without it.
+
+## Release 1.3, functional ECO (open)
+
+The frozen design is unchanged: rtl/, constraints/, model/, tb/ and tests/cases/ are those of release 1.2,
+and `make gds` from a clean clone of commit 2c8115a gave run 018's final.odb (sha256 93936ee66c48...) and
+its DEF, netlist, GDS and routed database byte for byte in 51 minutes (run 020). The change is three
+patches in eco/force_scheme2/ (RTL, model, bench), which `make eco-copy` applies to a copy in
+build/force_scheme2/src. It has its own sign-off configuration, `signoff/peahen_cmp-force_scheme2.toml`,
+with the locked limits, a `[frozen]` table and goals on the new figures.
+
+Closed, on the patched RTL (commit of this README, `make eco-bench`):
+
+- `signoff run signoff/peahen_cmp-force_scheme2.toml --only lock,design,bench,coverage,mutants` passes:
+  all 12 runs of the main bench and the five second-seed runs of the extra bench, lines 99.4% and branches
+  99.3%, mutants 30 of 30 and 16 of 20 in control logic. The four control survivors are the same as
+  release 1.2's (three block buffer bank enables and rst_core_root, Known weaknesses).
+- Figures: bytes_per_1000_cycles 1000, forced_bytes_per_1000_cycles 1000,
+  short_records_bytes_per_1000_cycles 1000, block_latency_cycles 9 in every run that prints it.
+- Each new run fails on a planted fault of the RTL: the decision not forced (all five new runs), the bit
+  sampled per block (force_switch), a core reset that keeps the bit and a host reset that clears it
+  (force_resets, force_stops). With the queue back at 8 entries the short-record figure falls to 950, which
+  the goal of 1000 fails.
+- The model's unit tests pass in the patched copy, and the model without the flag gives the frozen model's
+  output, so the patched generator writes the 21 frozen case files byte for byte.
+- The change list (`make eco-changes`) names 513 registers whose cones changed, 539 new registers and 5,533
+  gates to copy. abc maps unchanged cones differently in each synthesis, so 2,841 endpoints outside the
+  changed modules differ in structure; yosys proves each of them equal to its frozen cone, and they keep
+  their frozen logic.
+
+Open:
+
+- The layout ECO (`make eco-layout`) applies the change list with no start cell moved (6,875 cells added,
+  2,495 removed), but its placement puts new cells up to 589 um from their targets, the placed database
+  misses setup by 18.2 ns at the slow corner, and the global route of the 7,611 changed nets ends with an
+  overflow of 30,965. The detailed route was stopped at 60% with 38,532 violations (run 021). There is no
+  routed ECO layout, so sign-off's layout, timing, equivalence, decks and frozen checks on it fail; they
+  are listed in signoff/pending.
+- The deeper queue does not fit the scan chains. Chains 0 to 15 hold 5,963 clk_core and clk_ctl flops,
+  and the 542 new ones make 6,505 against 16 chains of 400 (check_floorplan fails chains 1 to 15 at 407
+  flops, run 021). The scan ports are frozen, so the fix must take fewer flops: narrower queue entries or
+  a guard that holds less per entry. The design review's estimate that the chains stay short was wrong
+  (review row 27).
+- The registers run of the patched bench writes 0xFFFFFFFD to CTRL where the frozen run wrote all ones,
+  since all ones now sets FORCE_SCHEME2 and forces the run's records. The write of all ones and its read of
+  3 moved to force_switch. Every other existing run is unchanged.
+- Sign-off allows twelve runs per bench, so the patched design's bench lists the seven first-seed runs of
+  release 1.2 and the five new runs, and the five second-seed runs stand in an extra bench. An extra bench
+  counts for coverage and mutants, where every run must pass, but not for the bench check or at a
+  release.
+- The new clk_ctl to clk_core path to the unpacker has no timing figure yet (no routed layout).
 
 ## Release 1.2
 
@@ -136,6 +191,13 @@ Figures come from the release 1.2 layout of run 018 (flow commit 3c33085, RTL 71
 
 ## Known weaknesses
 
+Release 1.2 holds the core behind a long form when short records follow it: the guard's entry queue
+holds the core once the current entry and the queue reach 5, so behind an incompressible 512-byte record
+16-byte records wait about 107 cycles. The release 1.3 bench's short_records run, unforced
+(`+test=short_records +unforced`, the only form that release 1.2 has), gives
+short_records_bytes_per_1000_cycles 967 on release 1.2's RTL (63,689 bytes in 65,871 cycles), against the interface specification's one byte
+per cycle for every record of 16 bytes or more. Release 1.3's queue of 18 entries gives 1000.
+
 The mutant check passes, but five mutants survive the bench (`signoff` mutants, commit 71d86c1, the same
 five as at commit 9c3e11f). Run 009 examines each of them, and none can be caught by a test that the
 interface specification supports:
@@ -177,7 +239,7 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the model's unit tests, the four-state check, the flow through global placement with its own checks, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the same on the ECO's patched copy, the model's unit tests, the four-state check, the flow through global placement with its own checks, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make synth floorplan place cts route eco gds` | the flow, stage by stage, into build/flow; eco repairs the routed database one corner a session |
 | `make signoff` | the flow from a clean checkout to GDS, then the whole `signoff` run and the project's own checks |
 | `make model` | the two Murphi models of the crossing protocol and the replay pipeline (rumur, outside CI) |
@@ -189,6 +251,10 @@ sign-off.
 | `make port-hold` | the worst hold slack at each signal port, one mode and corner a session, on the final database |
 | `make congestion REPORT_STAGE=cts` | a global route of a stage's database and a congestion heat map of each routing layer |
 | `make proof-occupancy` | the SymbiYosys attempt on the ring occupancy bound (outside CI) |
+| `make eco-copy eco-synth eco-changes` | the release 1.3 ECO's front end: patched copy, its synthesis by the frozen script, and the change list of cones that differ |
+| `make eco-layout eco-layout-gds` | the layout ECO on the frozen final database, into build/force_scheme2/layout (not converging yet) |
+| `make eco-bench` | lock, design, bench, coverage and mutants of the patched copy through `signoff` (in `make ci`) |
+| `make eco-signoff` | the ECO, its whole `signoff` run and the project's own checks on its layout (part of `make signoff`) |
 
 A stage is redone only when the content of its inputs or its command changes, so a target that builds on
 a stage (congestion, reports, check-floorplan, delay-cells) must be given the flow's NUM_CORES, or it rebuilds the
@@ -206,6 +272,8 @@ to a cache folder.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | synthesis and OpenROAD scripts, per-block setup, floorplan, power grid and clock files |
 | scripts/ | the project's own checks, and generators of the regression report, manifest, pin and path tables |
-| signoff/ | the sign-off configuration, the locked limits and the open items |
+| signoff/ | the sign-off configurations (the frozen design and the ECO), the locked limits and the open items |
+| eco/force_scheme2/ | the release 1.3 ECO: RTL, model and bench patches, the change list generator, the layout ECO script and their make rules |
+| designs/ | the design description of the ECO's patched copy |
 | doc/ | specification, interface specification, integration notes and design review |
 | runs/ | the table of runs and a record of each run that decided something |
