@@ -933,6 +933,46 @@ that no control output is unknown after reset (fourstate), measure insertion del
 database at both corners (check_clocks), and hold the placed design to the floorplan and scan targets
 (check_floorplan).
 
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 is made on the release 1.2 layout, whose RTL, constraints, model, testbench and cases stay as
+released, so that ``make gds`` still gives release 1.2's database. The RTL, model and testbench changes are
+patches that make applies to a copy in the build folder. The copy is synthesized by the frozen synthesis
+script, and the change list holds the fan-in cone of every register, macro pin and output port whose logic
+differs from the frozen netlist, with leaves named by register, port and macro pin. Register names match
+between the two netlists, and gate and net names do not. abc maps unchanged logic differently in each run,
+so a cone that differs only in structure is proved equal to the frozen one and keeps the frozen gates.
+
+The layout ECO locks every start cell, adds the copied gates and the new registers, removes the gates that
+no longer drive a load, and places and routes only what it added. A new register is a scan flop on the
+nearest chain of its own clock and is clocked from an ungated leaf of that clock with fewer than eight
+sinks, or from a new leaf buffer. The ECO has its own sign-off configuration with the locked limits, a
+frozen table (ports, pins, pin order, outline, placement and clock tree) and goals: no start cell moved,
+and the forced and short-record rates of one byte per core cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - change
+   * - flops on chains 0 to 15
+     - 5,963 (6,400 places)
+     - 542 more
+   * - registers whose cone changes
+     -
+     - 513
+   * - gates copied
+     -
+     - 5,533
+   * - synthesized cells
+     - 32,965
+     - 35,739
+
+The queue's 530 new flops do not fit the chains, whose ports are fixed, so the ECO cannot meet the
+400-flop chain limit with the queue as it is. The layout ECO has not yet routed (run 021).
+
 Sizes fixed at RTL freeze
 -------------------------
 
