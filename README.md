@@ -100,6 +100,9 @@ Open:
   release.
 - The new clk_ctl to clk_core path to the unpacker has no timing figure yet (no routed layout).
 
+`make ci`, the test command, passes from a fresh clone of commit d660adb with an empty HOME (9 of 9 steps,
+8 minutes 38 seconds at 8 threads), with the ECO's function checks as its third step.
+
 ## Release 1.2
 
 Release 1.2 is commit be61698, with the layout of run 018: the flow of commit 3c33085, the RTL of
