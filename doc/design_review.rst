@@ -261,9 +261,10 @@ Both rings take every block and are released together, so the ring occupancy doe
        entries adds 542 flops to the 5,963 on chains 0 to 15, 6,505 against 16 chains of 400, so chains
        1 to 15 hold 407 flops (found by check_floorplan on the ECO placement, not by the review).
      - serious
-     - None yet. The scan ports are frozen, so the queue must take fewer flops (narrower entries). Open
-       in the README.
-     - check_floorplan on the ECO layout (run 021)
+     - The queued entry drops its ring and stream word counts, which are rebuilt at the load from the
+       ring ends, the release pointers and a 3-bit difference (specification, section "Entry queue").
+       Entries are 38 bits, the ECO adds 269 flops, and chains 0 to 15 hold 6,232 against 6,400.
+     - check_floorplan on the ECO layout, which counts every chain
 
 Figures recomputed and found to hold
 ------------------------------------

@@ -312,15 +312,86 @@ core_hold would rise behind a 16-byte stream only for a replay of 209 cycles or 
 beyond the longest form. After the long replay each further 16-byte record adds at most 9 cycles of replay
 in 16, so the queue drains. During the longest replay each ring holds the long block's form, at most 13
 forms of 5 words and the block being encoded, about 215 words against RING_LIMIT 500, so the rings do not
-hold the core in this case. A depth of 32 would keep the pointers plain counters, but its 24 extra entries
-of 53 bits cost more than twice the area of the ten added here, all of it placed into the released layout.
+hold the core in this case. A depth of 32 would keep the pointers plain counters, but its 14 further
+entries would add 532 flops, more than the scan chains have room for in the released layout.
+
+A queued entry holds 38 bits. The block's ring words and stream words are not stored, because both are
+rebuilt when the entry is loaded. The current entry keeps the full fields, with both counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - content
+   * - ``abort_entry``
+     - 1
+     - the entry ends an aborted record
+   * - ``symbol``
+     - 1
+     - a switch or Reset symbol comes before the block's data
+   * - ``scheme``
+     - 1
+     - committed scheme, 1 for Scheme 2
+   * - ``reset_symbol``
+     - 1
+     - the symbol is Reset 1 or Reset 2
+   * - ``s1_end``, ``s2_end``
+     - 10 each
+     - ring pointer after the block, in each ring
+   * - ``last_bits``
+     - 5
+     - bits in the block's last ring word, 0 for a full word
+   * - ``lead``
+     - 5
+     - bit position at which the block's data starts in an output word
+   * - ``word_delta``
+     - 3
+     - stream words less ring words, in two's complement
+   * - ``record_end``
+     - 1
+     - the block ends its record
+
+An entry is loaded only into an idle replay, after the entry before it has finished and set
+``s1_release`` and ``s2_release`` to its two ends. Each decision sets the next-start pointers to the
+block's two ends, and an abort entry's ends are the next-start pointers as they stand. At the load, the
+release pointer of a queued block's ring is therefore the start that the block was given at its decision,
+and the block's ring words are its end less that pointer. A block takes at most 144 ring words, fewer
+than 512, so the low nine bits of the end and of the pointer are enough.
+
+The stream words are the block's whole words plus 0 to 3 tail words, which carry its last bits behind the
+lead and, at a record end, End of Record and the pad. The ring words are the whole words plus one for a
+partial last word. ``word_delta`` is therefore -1 to 3. At the load the guard subtracts each ring's release
+pointer from that ring's end, selects the committed ring and adds the sign-extended ``word_delta``. The two
+results go into ``ring_words_left`` and the stream words of the current entry, so the replay that follows
+is the same as with both counts stored.
+
+An abort entry ends where it starts, so it rebuilds zero ring words and a stream-word count equal to its
+``word_delta``, where a stored entry held counts from the sizes of the last decided block. The abort phase
+reads neither count except as the word count of the abort chunk, and the aligner reads a word count only
+from a block's first chunk. An abort chunk is never a first chunk, so the output does not change. A block
+that is loaded in the cycle of its decision, with the queue empty (``take_incoming``), takes both counts
+from the decision as before.
+
+A lockstep simulation compared the guard with stored counts and the guard with rebuilt counts, each
+followed by the aligner, under random decisions, aborts, record ends, core resets and output stalls, for
+four seeds of one million cycles with the queue at up to 16 entries. Every aligner output and every guard
+output agreed in every cycle, apart from the word count of the 2,936 abort chunks loaded from the queue.
+The simulation is not kept in the repository.
+
+The load path runs from the queue's read multiplexer through a 9-bit subtractor, the ring select and a
+9-bit adder into ``current`` and ``ring_words_left``. In the synthesized netlist of the patched copy,
+timed at the slow corner with ideal clocks and without wires, it arrives at 3.77 ns. The decision path
+into the same registers (``take_incoming``) arrives at 3.96 ns, and at 4.16 ns in release 1.2's
+synthesized netlist. These are estimates, since the ECO layout has not been timed.
 
 Release 1.2's limit of 5 is reached when the fourth record is queued behind the long block. Behind an
 incompressible 512-byte record the 16-byte records are decided at t + 16, 32, 48 and 64, core_hold rises
 at t + 66 and falls after the next entry is loaded at t + 172, so the core waits 107 cycles. The testbench
 run short_records measures the rate of short records behind full blocks (FIGURE
-short_records_bytes_per_1000_cycles). The queue grows from 8 to 18 entries of 53 bits, 530 more flops with
-their write enables and read multiplexers. No other size changes.
+short_records_bytes_per_1000_cycles). The queue grows from 8 entries of 53 bits (424 flops) to 18 entries
+of 38 bits (684 flops), which is 260 more flops with their write enables and read multiplexers. The wider
+head, tail and count add 5 flops. No other size in the guard changes.
 
 Clocks
 ------
@@ -959,19 +1030,24 @@ and the forced and short-record rates of one byte per core cycle.
      - change
    * - flops on chains 0 to 15
      - 5,963 (6,400 places)
-     - 542 more
+     - 269 more, 6,232 in all
    * - registers whose cone changes
      -
      - 513
    * - gates copied
      -
-     - 5,533
+     - 4,725
    * - synthesized cells
      - 32,965
-     - 35,739
+     - 34,618
 
-The queue's 530 new flops do not fit the chains, whose ports are fixed, so the ECO cannot meet the
-400-flop chain limit with the queue as it is. The layout ECO has not yet routed (run 021).
+The new flops are the queue's 260, the 5 of its wider head, tail and count, and the 4 that carry the
+forced scheme (``ctrl_force_scheme2`` on clk_ctl, ``record_force``, ``stage_force`` and
+``s2_size_force`` on clk_core). They join chains 0 to 15, whose ports are fixed, and these then hold
+6,232 flops against 6,400 places, 389.5 a chain on average against the limit of 400. That leaves 168
+places for the stitching of each new flop into the nearest chain with room. With the queue's entries at
+53 bits the change would add 542 flops, 6,505 in all, and the chains would not hold them. The layout ECO
+of run 021 was made with those entries and has not yet been repeated with the narrower ones.
 
 Sizes fixed at RTL freeze
 -------------------------
