@@ -170,9 +170,17 @@ HANDOFF_COMMIT := $(shell git rev-parse --short HEAD)
 SIGNOFF_DIR ?= build/signoff/$(BLOCK)
 HANDOFF_ENV := $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_RUN=$(HANDOFF_RUN)
 
-.PHONY: handoff-views
+REGRESSION_DESIGN ?= design.json
 
-handoff: gds
+.PHONY: handoff-views handoff-frozen
+
+# release 1.3: the views of the ECO layout, with its own sign-off folder and bench
+handoff: eco-layout-gds
+	$(MAKE) handoff-views FLOW_DIR=build/force_scheme2/layout SIGNOFF_DIR=build/signoff/$(BLOCK)-force_scheme2 \
+		REGRESSION_DESIGN=designs/$(BLOCK)-force_scheme2.json
+
+# release 1.2, the frozen base
+handoff-frozen: gds
 	$(MAKE) handoff-views
 
 # the views of the database already in FLOW_DIR, without rebuilding it
@@ -196,7 +204,8 @@ handoff-views:
 		if sed -n '/^reading /,$$p' $$log | grep -i 'warning\|error'; then exit 1; fi; \
 		grep -q '^read clean' $$log || { cat $$log; exit 1; }; \
 	done
-	python3 scripts/regression_report.py --signoff $(SIGNOFF_DIR) --netlist $(FLOW_DIR)/final.v --out $(HANDOFF_DIR)/regression.rst
+	python3 scripts/regression_report.py --signoff $(SIGNOFF_DIR) --netlist $(FLOW_DIR)/final.v \
+		--design $(REGRESSION_DESIGN) --out $(HANDOFF_DIR)/regression.rst
 	python3 scripts/handoff_manifest.py --views $(HANDOFF_DIR) --block $(BLOCK) \
 		--commit $(HANDOFF_COMMIT) --run $(HANDOFF_RUN)
 

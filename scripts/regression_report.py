@@ -19,8 +19,8 @@ RECORD_LINE = re.compile(r"^records (\d+) emitted in full, (\d+) aborted, ")
 PIN_LESS = re.compile(r"^\s*\S+\s+\S+\s*\(\s*\)\s*;\s*$")
 
 
-def run_names():
-    design = json.loads((ROOT / "design.json").read_text())
+def run_names(design_file):
+    design = json.loads(design_file.read_text())
     names = []
     for plusargs in design["bench"]["plusargs"]:
         names.append(",".join(word.lstrip("+") for word in plusargs.split()))
@@ -206,7 +206,7 @@ def verdict_table(runs, starts):
     return table(["run"] + [start or "RTL" for start in starts], rows)
 
 
-def report(final, link, runs, rtl_folder, rtl_runs, starts, gatesim, bench_hash):
+def report(final, link, runs, rtl_folder, rtl_runs, starts, gatesim, bench_hash, bench):
     text = ["Stop and restart regression", "===========================", ""]
     text += [f"The bench runs on the final netlist were read from the sign-off output {final}. Each run was "
              f"simulated from {len(starts)} starts ({', '.join(starts)}). A run passes when its log holds BENCH PASS "
@@ -243,7 +243,7 @@ def report(final, link, runs, rtl_folder, rtl_runs, starts, gatesim, bench_hash)
         text += [""]
 
     if bench_hash:
-        text += [f"The bench was tb/peahen_cmp_tb.sv with sha256 {bench_hash}, as sign-off recorded it.", ""]
+        text += [f"The bench was {bench} with sha256 {bench_hash}, as sign-off recorded it.", ""]
     if gatesim is None:
         text += ["The folder holds no report.json, so the sign-off verdict on these runs is not shown here.", ""]
     else:
@@ -251,7 +251,7 @@ def report(final, link, runs, rtl_folder, rtl_runs, starts, gatesim, bench_hash)
     return "\n".join(text)
 
 
-def gatesim_status(signoff, problems):
+def gatesim_status(signoff, bench, problems):
     summary = signoff / "report.json"
     if not summary.is_file():
         return None, None
@@ -259,7 +259,7 @@ def gatesim_status(signoff, problems):
     status = content.get("checks", {}).get("gatesim", {}).get("status", "not run")
     if status != "pass":
         problems.append(f"{summary}: the gatesim check reported {status}")
-    return status, content.get("inputs", {}).get("tb/peahen_cmp_tb.sv")
+    return status, content.get("inputs", {}).get(bench)
 
 
 def main():
@@ -269,6 +269,8 @@ def main():
     parser.add_argument("--out", required=True, type=Path, help="reStructuredText report")
     parser.add_argument("--rtl", type=Path, help="sign-off output folder whose bench/ holds the RTL runs "
                         "(default: the --signoff folder, when it has one)")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design file whose bench runs are read (default: design.json)")
     args = parser.parse_args()
 
     # a stale report must not outlive a failed one
@@ -284,10 +286,11 @@ def main():
         print(f"regression_report: {args.netlist}: missing", file=sys.stderr)
         return 1
 
-    names = run_names()
+    names = run_names(args.design)
+    bench = json.loads(args.design.read_text())["bench"]["files"][0]
     link = netlist_link(args.signoff, final, args.netlist, problems)
     runs = collect(final, names, STARTS, problems)
-    gatesim, bench_hash = gatesim_status(args.signoff, problems)
+    gatesim, bench_hash = gatesim_status(args.signoff, bench, problems)
 
     rtl_folder = None
     rtl_runs = []
@@ -308,7 +311,7 @@ def main():
         return 1
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    args.out.write_text(report(final, link, runs, rtl_folder, rtl_runs, STARTS, gatesim, bench_hash))
+    args.out.write_text(report(final, link, runs, rtl_folder, rtl_runs, STARTS, gatesim, bench_hash, bench))
     stops = [run for run in runs if run.get("counts")]
     print(f"regression_report: PASS, {len(runs)} runs on the final netlist, {len(stops)} stops runs, "
           f"{len(rtl_runs)} RTL runs, netlist link {link['how'].split(',')[0]}; wrote {args.out}")
