@@ -73,10 +73,12 @@ Closed, on the patched RTL (commit of this README, `make eco-bench`):
   the goal of 1000 fails.
 - The model's unit tests pass in the patched copy, and the model without the flag gives the frozen model's
   output, so the patched generator writes the 21 frozen case files byte for byte.
-- The change list (`make eco-changes`) names 513 registers whose cones changed, 539 new registers and 5,533
-  gates to copy. abc maps unchanged cones differently in each synthesis, so 2,841 endpoints outside the
-  changed modules differ in structure; yosys proves each of them equal to its frozen cone, and they keep
-  their frozen logic.
+- The queue's entries are 38 bits, since the ring and stream word counts are rebuilt when an entry is
+  loaded (specification, section Entry queue). The change list (`make eco-changes`) then names 513
+  registers whose cones changed, 269 new registers (268 on clk_core, 1 on clk_ctl) and 4,725 gates to
+  copy. Chains 0 to 15 would hold 6,232 flops against 6,400 places. abc maps unchanged cones differently in
+  each synthesis, so 2,877 endpoints outside the changed modules differ in structure; yosys proves each of
+  them equal to its frozen cone, and they keep their frozen logic.
 
 Open:
 
@@ -86,11 +88,10 @@ Open:
   overflow of 30,965. The detailed route was stopped at 60% with 38,532 violations (run 021). There is no
   routed ECO layout, so sign-off's layout, timing, equivalence, decks and frozen checks on it fail; they
   are listed in signoff/pending.
-- The deeper queue does not fit the scan chains. Chains 0 to 15 hold 5,963 clk_core and clk_ctl flops,
-  and the 542 new ones make 6,505 against 16 chains of 400 (check_floorplan fails chains 1 to 15 at 407
-  flops, run 021). The scan ports are frozen, so the fix must take fewer flops: narrower queue entries or
-  a guard that holds less per entry. The design review's estimate that the chains stay short was wrong
-  (review row 27).
+- With entries of 53 bits the deeper queue did not fit the scan chains: 5,963 clk_core and clk_ctl flops
+  and 542 new ones made 6,505 against 16 chains of 400 (check_floorplan failed chains 1 to 15 at 407
+  flops, run 021), and the design review's estimate that the chains stay short was wrong (review row 27).
+  The narrower entries above are the fix. Their chain counts are checked on the ECO layout only.
 - The registers run of the patched bench writes 0xFFFFFFFD to CTRL where the frozen run wrote all ones,
   since all ones now sets FORCE_SCHEME2 and forces the run's records. The write of all ones and its read of
   3 moved to force_switch. Every other existing run is unchanged.
