@@ -1049,6 +1049,29 @@ places for the stitching of each new flop into the nearest chain with room. With
 53 bits the change would add 542 flops, 6,505 in all, and the chains would not hold them. The layout ECO
 of run 021 was made with those entries and has not yet been repeated with the narrower ones.
 
+The bounds of the frozen figures follow from the change list and release 1.2's netlists
+(``make eco-bounds``). Release 1.2 grew from 32,971 logic cells in synthesis to 44,021 in layout, by
+1.335, with tie cells, the clock tree, timing repair and hold cells. Applied to the 4,994 listed cells and
+new registers, that gives at most 6,668 cells added. Only a gate of the 513 changed registers' old fan-in
+cones can lose every load, and those cones hold 3,419 cells in release 1.2's final netlist, so at most
+3,419 cells are removed. A rerouted net is the output net of an added cell or a net that one of them
+splits (two for each added cell), a net of the old cones (4,072), an existing net that the list reads (943)
+or the scan and clock net of a new flop (two each), at most 18,889 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+   * - cells_added
+     - 6,668
+   * - cells_removed
+     - 3,419
+   * - cells_moved
+     - 0
+   * - nets_rerouted
+     - 18,889
+
 Sizes fixed at RTL freeze
 -------------------------
 

@@ -38,6 +38,19 @@ max = 11
 figure = "cells_moved"
 max = 0
 
+# bounds from the change list and release 1.2's growth from synthesis to layout (make eco-bounds)
+[[goal]]
+figure = "cells_added"
+max = 6668
+
+[[goal]]
+figure = "cells_removed"
+max = 3419
+
+[[goal]]
+figure = "nets_rerouted"
+max = 18889
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

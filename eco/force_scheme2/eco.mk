@@ -11,7 +11,7 @@ ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eco-copy eco-synth eco-changes
+.PHONY: eco-copy eco-synth eco-changes eco-bounds
 
 # the cases are written from the model, so a patch of either the generator or the model
 # regenerates them in the copy.
@@ -53,3 +53,8 @@ eco-changes: eco-synth
 		--final build/flow/final.v --equiv $(ECO_DIR)/equiv $(ECO_CONES_OPTIONS) \
 		$(addprefix --changed ,$(ECO_CHANGED)) $(addprefix --liberty ,$(ECO_LIBERTY)) --out $(ECO_DIR)/changes.json
 	@cat $(ECO_DIR)/changes.log
+
+# bounds of the frozen figures, which the ECO's goals repeat
+eco-bounds: eco-changes
+	python3 eco/$(ECO_NAME)/bounds.py --changes $(ECO_DIR)/changes.json --synth build/flow/synth.v --final build/flow/final.v \
+		| tee $(ECO_DIR)/bounds.txt
