@@ -11,7 +11,7 @@ ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eco-copy eco-synth eco-changes eco-bounds
+.PHONY: eco-copy eco-synth eco-changes eco-bounds eco-image
 
 # the cases are written from the model, so a patch of either the generator or the model
 # regenerates them in the copy.
@@ -58,3 +58,9 @@ eco-changes: eco-synth
 eco-bounds: eco-changes
 	python3 eco/$(ECO_NAME)/bounds.py --changes $(ECO_DIR)/changes.json --synth build/flow/synth.v --final build/flow/final.v \
 		| tee $(ECO_DIR)/bounds.txt
+
+# the ECO's cells over the layout, for the run record
+ECO_IMAGE_DIR ?= $(ECO_DIR)/layout
+eco-image:
+	$(PYTHON_EXE) eco/$(ECO_NAME)/eco_image.py $(ECO_IMAGE_DIR)/final.def $(ECO_IMAGE_DIR)/final_cells.txt \
+		$(ECO_IMAGE_DIR)/final_eco.png $(LEFS)
