@@ -1014,6 +1014,9 @@ script, and the change list holds the fan-in cone of every register, macro pin a
 differs from the frozen netlist, with leaves named by register, port and macro pin. Register names match
 between the two netlists, and gate and net names do not. abc maps unchanged logic differently in each run,
 so a cone that differs only in structure is proved equal to the frozen one and keeps the frozen gates.
+yosys's equiv_simple passed two cones that read a register the frozen cone lacks (``scheme_in_force``
+and one unnamed guard register), so every cone that it passes is checked again by a miter of all of them
+under sat, and a cone that sat finds different is copied.
 
 The layout ECO locks every start cell, adds the copied gates and the new registers, removes the gates that
 no longer drive a load, and places and routes only what it added. A new register is a scan flop on the
@@ -1033,10 +1036,10 @@ and the forced and short-record rates of one byte per core cycle.
      - 269 more, 6,232 in all
    * - registers whose cone changes
      -
-     - 513
+     - 515
    * - gates copied
      -
-     - 4,725
+     - 4,727
    * - synthesized cells
      - 32,965
      - 34,618
@@ -1051,12 +1054,12 @@ of run 021 was made with those entries and has not yet been repeated with the na
 
 The bounds of the frozen figures follow from the change list and release 1.2's netlists
 (``make eco-bounds``). Release 1.2 grew from 32,971 logic cells in synthesis to 44,021 in layout, by
-1.335, with tie cells, the clock tree, timing repair and hold cells. Applied to the 4,994 listed cells and
-new registers, that gives at most 6,668 cells added. Only a gate of the 513 changed registers' old fan-in
-cones can lose every load, and those cones hold 3,419 cells in release 1.2's final netlist, so at most
-3,419 cells are removed. A rerouted net is the output net of an added cell or a net that one of them
-splits (two for each added cell), a net of the old cones (4,072), an existing net that the list reads (943)
-or the scan and clock net of a new flop (two each), at most 18,889 in all.
+1.335, with tie cells, the clock tree, timing repair and hold cells. Applied to the 4,996 listed cells and
+new registers, that gives at most 6,671 cells added. Only a gate of the 515 changed registers' old fan-in
+cones can lose every load, and those cones hold 3,421 cells in release 1.2's final netlist, so at most
+3,421 cells are removed. A rerouted net is the output net of an added cell or a net that one of them
+splits (two for each added cell), a net of the old cones (4,074), an existing net that the list reads (943)
+or the scan and clock net of a new flop (two each), at most 18,897 in all.
 
 .. list-table::
    :header-rows: 1
@@ -1064,13 +1067,13 @@ or the scan and clock net of a new flop (two each), at most 18,889 in all.
    * - figure
      - bound
    * - cells_added
-     - 6,668
+     - 6,671
    * - cells_removed
-     - 3,419
+     - 3,421
    * - cells_moved
      - 0
    * - nets_rerouted
-     - 18,889
+     - 18,897
 
 Sizes fixed at RTL freeze
 -------------------------

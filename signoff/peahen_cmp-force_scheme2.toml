@@ -41,15 +41,15 @@ max = 0
 # bounds from the change list and release 1.2's growth from synthesis to layout (make eco-bounds)
 [[goal]]
 figure = "cells_added"
-max = 6668
+max = 6671
 
 [[goal]]
 figure = "cells_removed"
-max = 3419
+max = 3421
 
 [[goal]]
 figure = "nets_rerouted"
-max = 18889
+max = 18897
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

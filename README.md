@@ -74,11 +74,14 @@ Closed, on the patched RTL (commit of this README, `make eco-bench`):
 - The model's unit tests pass in the patched copy, and the model without the flag gives the frozen model's
   output, so the patched generator writes the 21 frozen case files byte for byte.
 - The queue's entries are 38 bits, since the ring and stream word counts are rebuilt when an entry is
-  loaded (specification, section Entry queue). The change list (`make eco-changes`) then names 513
-  registers whose cones changed, 269 new registers (268 on clk_core, 1 on clk_ctl) and 4,725 gates to
+  loaded (specification, section Entry queue). The change list (`make eco-changes`) then names 515
+  registers whose cones changed, 269 new registers (268 on clk_core, 1 on clk_ctl) and 4,727 gates to
   copy. Chains 0 to 15 would hold 6,232 flops against 6,400 places. abc maps unchanged cones differently in
   each synthesis, so 2,877 endpoints outside the changed modules differ in structure; yosys proves each of
-  them equal to its frozen cone, and they keep their frozen logic.
+  them equal to its frozen cone, and they keep their frozen logic. yosys's equiv_simple had passed two cones
+  that differ (scheme_in_force and one unnamed guard register), and the layout of run 022's first route
+  lacked the forced decision, which sign-off's equiv and gatesim found. Each passed cone is now checked
+  again by a sat miter, which found exactly those two.
 
 Open:
 
