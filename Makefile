@@ -179,9 +179,9 @@ handoff: eco-layout-gds
 	$(MAKE) handoff-views FLOW_DIR=build/force_scheme2/layout SIGNOFF_DIR=build/signoff/$(BLOCK)-force_scheme2 \
 		REGRESSION_DESIGN=designs/$(BLOCK)-force_scheme2.json
 
-# release 1.2, the frozen base
+# release 1.2, the frozen base, in a folder of its own
 handoff-frozen: gds
-	$(MAKE) handoff-views
+	$(MAKE) handoff-views HANDOFF_DIR=build/handoff-release-1.2
 
 # the views of the database already in FLOW_DIR, without rebuilding it
 handoff-views:
