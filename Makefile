@@ -249,6 +249,6 @@ eco-signoff:
 		CHECK_CLOCKS_OUT=$(ECO_LAYOUT)/check_clocks scripts/check_clocks.sh $(ECO_LAYOUT)/final.odb || status=1; \
 		scripts/fourstate.sh $(ECO_LAYOUT)/final.v || status=1; \
 		python3 scripts/trunk_spacing.py $(ECO_LAYOUT)/final.def || status=1; \
-		FLOORPLAN_ODB=$(FLOW_DIR)/floorplan.odb PLACED_ODB=$(FLOW_DIR)/place.odb ROUTED_ODB=$(ECO_LAYOUT)/final.odb \
+		FLOORPLAN_ODB=$(FLOW_DIR)/floorplan.odb PLACED_ODB=$(ECO_LAYOUT)/final.odb ROUTED_ODB=$(ECO_LAYOUT)/final.odb \
 			FLOW_SETUP=flow/$(BLOCK)/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 		exit $$status
