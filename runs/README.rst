@@ -208,3 +208,12 @@ beside this table.
      - 38,532 router violations at 60%, stopped
      - 6,875 cells added, 2,495 removed
      - forced Scheme 2 as a functional ECO, function closed and layout not converging
+   * - 022
+     - forced Scheme 2 ECO routed on the release 1.2 layout; sign-off fails on setup and nets_rerouted only
+     - -3.003 (sign-off, func, slow)
+     - -106.6 (sign-off)
+     - 0.0065 (sign-off)
+     - 0
+     - 0
+     - 847,994
+     - forced Scheme 2 ECO routed on the release 1.2 layout, setup missed

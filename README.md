@@ -13,13 +13,14 @@ It is one flat level, `peahen_cmp`, in IHP SG13G2 with six of the kit's SRAMs an
 
 Release 1.2 (below) is the signed-off layout. Release 1.3 adds CTRL.FORCE_SCHEME2, which commits every
 block of a record in Scheme 2, and a deeper entry queue in the expansion guard, as a functional ECO on the
-release 1.2 layout. Its function is done and checked on the patched RTL, but its layout is not: release 1.3
-is open and not signed off (section Release 1.3, functional ECO).
+release 1.2 layout. Its function passes, and its layout is routed with no start cell moved (run 022), but
+setup misses by 3.003 ns at the slow corner: release 1.3 is open and not signed off (section Release 1.3,
+functional ECO).
 
 Release 1.2 is signed off on the specified grid: `signoff run signoff/peahen_cmp.toml --record` ends in `SIGNOFF PASS
 peahen_cmp: 30 passed; not applicable: frozen, rebuilt, levels, record` on the layout of run 018, built by
 the flow at commit 3c33085 from the RTL at commit 71d86c1 with the locked bench, and `--release` on it in
-`SIGNOFF PASS peahen_cmp: 31 passed`, with the record check at 20 of 20. signoff/pending is empty. The
+`SIGNOFF PASS peahen_cmp: 31 passed`, with the record check at 20 of 20. signoff/pending holds no row of peahen_cmp. The
 figures are in runs/signoff.csv. Setup is met by 0.101 ns and hold by 0.021 ns, in both modes at every
 corner. The project's own checks (scan flush through all 20 chains, clock insertion and skew, the
 four-state run, the clock-trunk spacing, and the floorplan and scan check) pass on the same layout.
@@ -50,23 +51,29 @@ where the next lighter one was estimated to leave 10.4 and 19.6 ps of hold slack
 margin (run 018). The trim covers the port paths only: the 504 delay cells between registers, at macro
 pins and on the crossings keep the repair margin of 50 ps and were not timed without it.
 
-## Release 1.3, functional ECO (open)
+## Release 1.3, functional ECO (open, not signed off)
 
 The frozen design is unchanged: rtl/, constraints/, model/, tb/ and tests/cases/ are those of release 1.2,
 and `make gds` from a clean clone of commit 2c8115a gave run 018's final.odb (sha256 93936ee66c48...) and
-its DEF, netlist, GDS and routed database byte for byte in 51 minutes (run 020). The change is three
-patches in eco/force_scheme2/ (RTL, model, bench), which `make eco-copy` applies to a copy in
-build/force_scheme2/src. It has its own sign-off configuration, `signoff/peahen_cmp-force_scheme2.toml`,
-with the locked limits, a `[frozen]` table and goals on the new figures.
+its DEF, netlist, GDS and routed database byte for byte in 51 minutes (run 020). Release 1.2 stays the
+frozen base that still builds, and its own sign-off is unchanged. The change is three patches in
+eco/force_scheme2/ (RTL, model, bench), which `make eco-copy` applies to a copy in build/force_scheme2/src,
+and the layout ECO `make eco-layout-gds`, a script on release 1.2's database. It has its own sign-off
+configuration, `signoff/peahen_cmp-force_scheme2.toml`, with the locked limits, a `[frozen]` table and
+goals on the new figures.
 
-Closed, on the patched RTL (commit of this README, `make eco-bench`):
+The ECO's layout is run 022 (ECO scripts at commit 29cf3e4, final.odb sha256 eeb56f20be31...), shown in
+runs/022_eco_cells.png. `signoff run signoff/peahen_cmp-force_scheme2.toml --record` on it ends in
+`SIGNOFF FAIL peahen_cmp-force_scheme2 (not signed off): 28 passed; failed: slack, goals`, so release 1.3
+is not signed off. Its figures are in runs/signoff.csv under peahen_cmp-force_scheme2.
 
-- `signoff run signoff/peahen_cmp-force_scheme2.toml --only lock,design,bench,coverage,mutants` passes:
-  all 12 runs of the main bench and the five second-seed runs of the extra bench, lines 99.4% and branches
-  99.3%, mutants 30 of 30 and 16 of 20 in control logic. The four control survivors are the same as
-  release 1.2's (three block buffer bank enables and rst_core_root, Known weaknesses).
-- Figures: bytes_per_1000_cycles 1000, forced_bytes_per_1000_cycles 1000,
-  short_records_bytes_per_1000_cycles 1000, block_latency_cycles 9 in every run that prints it.
+Closed:
+
+- Function: lock, design, bench (all 12 runs of the main bench and the five second-seed runs of the extra
+  bench), coverage (lines 99.4%, branches 99.3%) and mutants (30 of 30, and 16 of 20 in control logic,
+  the four survivors being release 1.2's) pass, in `make eco-bench` and in run 022's sign-off. Figures:
+  bytes_per_1000_cycles 1000, forced_bytes_per_1000_cycles 1000, short_records_bytes_per_1000_cycles
+  1000, block_latency_cycles 9.
 - Each new run fails on a planted fault of the RTL: the decision not forced (all five new runs), the bit
   sampled per block (force_switch), a core reset that keeps the bit and a host reset that clears it
   (force_resets, force_stops). With the queue back at 8 entries the short-record figure falls to 950, which
@@ -74,27 +81,43 @@ Closed, on the patched RTL (commit of this README, `make eco-bench`):
 - The model's unit tests pass in the patched copy, and the model without the flag gives the frozen model's
   output, so the patched generator writes the 21 frozen case files byte for byte.
 - The queue's entries are 38 bits, since the ring and stream word counts are rebuilt when an entry is
-  loaded (specification, section Entry queue). The change list (`make eco-changes`) then names 515
-  registers whose cones changed, 269 new registers (268 on clk_core, 1 on clk_ctl) and 4,727 gates to
-  copy. Chains 0 to 15 would hold 6,232 flops against 6,400 places. abc maps unchanged cones differently in
-  each synthesis, so 2,877 endpoints outside the changed modules differ in structure; yosys proves each of
-  them equal to its frozen cone, and they keep their frozen logic. yosys's equiv_simple had passed two cones
-  that differ (scheme_in_force and one unnamed guard register), and the layout of run 022's first route
-  lacked the forced decision, which sign-off's equiv and gatesim found. Each passed cone is now checked
-  again by a sat miter, which found exactly those two.
+  loaded (specification, section Entry queue). With 53-bit entries the 542 new flops did not fit the scan
+  chains (review row 27); now 269 do, and chains 0 to 15 hold 6,232 flops, none over 400.
+- The change list (`make eco-changes`) names 515 registers whose cones changed, 269 new registers and
+  4,727 gates to copy. 2,877 endpoints outside the changed modules differ only in structure and keep their
+  frozen logic, each proved equal. yosys's equiv_simple had passed two cones that differ (scheme_in_force
+  and one unnamed guard register), and run 022's first route lacked the forced decision, which sign-off's
+  equiv and gatesim found. Every passed cone is now checked again by a sat miter, which found exactly
+  those two.
+- Run 022 passes, on the ECO layout, sign-off's equiv, rtl, gatesim (forced runs included), frozen (no
+  start cell moved; removed cells, new leaf buffers and new registers listed with a reason), drc, lvs,
+  antenna, routing, clocks, electrical and the rest of its 28 checks, and the project's own scan flush (20
+  chains), check_clocks (clk_core skew 0.410 ns at the slow corner), fourstate, trunk spacing and the
+  floorplan and scan check (67 checks).
+- The new clk_ctl to clk_core path ends at the unpacker and is timed with no exception: setup slack 5.248
+  ns and hold slack 1.060 ns at the slow corner, 0.263 ns hold at the fast corner, 785 um of routed wire
+  (run 022).
+- Hand-off views of the ECO layout (the views step of `make handoff`, manifest run 022): the LEF abstract
+  holds the same 228 pins, shapes and obstructions as release 1.2's in a different pin order, so its sha256
+  (8aa01734...) differs from release 1.2's (195287cf...), as `scripts/lef_compare.py` shows. The
+  regression report passes 48 runs on the final netlist, the forced runs among them, with 4 stops runs of
+  40 clk_buf stops and 40 link drops each and no block lost, repeated or corrupt. The release 1.2
+  regression had 8 stops runs; the ECO's second-seed stops run is in the extra bench, which gatesim does
+  not simulate, so the ECO has 4.
 
 Open:
 
-- The layout ECO (`make eco-layout`) applies the change list with no start cell moved (6,875 cells added,
-  2,495 removed), but its placement puts new cells up to 589 um from their targets, the placed database
-  misses setup by 18.2 ns at the slow corner, and the global route of the 7,611 changed nets ends with an
-  overflow of 30,965. The detailed route was stopped at 60% with 38,532 violations (run 021). There is no
-  routed ECO layout, so sign-off's layout, timing, equivalence, decks and frozen checks on it fail; they
-  are listed in signoff/pending.
-- With entries of 53 bits the deeper queue did not fit the scan chains: 5,963 clk_core and clk_ctl flops
-  and 542 new ones made 6,505 against 16 chains of 400 (check_floorplan failed chains 1 to 15 at 407
-  flops, run 021), and the design review's estimate that the chains stay short was wrong (review row 27).
-  The narrower entries above are the fix. Their chain counts are checked on the ECO layout only.
+- Setup misses by 3.003 ns in func at the slow corner on 205 endpoints (run 022). The read select of the
+  18-entry queue runs through a serial string of fanout buffers and about 40 rebuffer cells from the ECO's
+  repair, and the new cells lie up to 760 um from their targets around the locked layout. Three layout
+  attempts (runs 021, 022's first route and 022 with its setup round) did not close it; signoff/pending.
+- nets_rerouted is 37,136 against the bound of 18,897 derived from the change list (specification, section
+  Functional ECO of release 1.3): the detailed router did not converge with only the changed nets
+  rerouted, so every signal net over the new cells was routed again; signoff/pending.
+- No hold repair round ran in the ECO. Hold is met, with 0.0065 ns design-wide and 38 ps on new paths in
+  shift at the fast corner.
+- Not run: the ECO's repeat build (`make eco-layout-repeat`), `--release`, and `make signoff` from a clean
+  clone, which now builds both the frozen design and the ECO.
 - The registers run of the patched bench writes 0xFFFFFFFD to CTRL where the frozen run wrote all ones,
   since all ones now sets FORCE_SCHEME2 and forces the run's records. The write of all ones and its read of
   3 moved to force_switch. Every other existing run is unchanged.
@@ -102,7 +125,6 @@ Open:
   release 1.2 and the five new runs, and the five second-seed runs stand in an extra bench. An extra bench
   counts for coverage and mutants, where every run must pass, but not for the bench check or at a
   release.
-- The new clk_ctl to clk_core path to the unpacker has no timing figure yet (no routed layout).
 
 `make ci`, the test command, passes from a fresh clone of commit d660adb with an empty HOME (9 of 9 steps,
 8 minutes 38 seconds at 8 threads), with the ECO's function checks as its third step.
@@ -248,10 +270,11 @@ sign-off.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the same on the ECO's patched copy, the model's unit tests, the four-state check, the flow through global placement with its own checks, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make synth floorplan place cts route eco gds` | the flow, stage by stage, into build/flow; eco repairs the routed database one corner a session |
-| `make signoff` | the flow from a clean checkout to GDS, then the whole `signoff` run and the project's own checks |
+| `make signoff` | the flow from a clean checkout to GDS, then the whole `signoff` run and the project's own checks, then `make eco-signoff` |
 | `make model` | the two Murphi models of the crossing protocol and the replay pipeline (rumur, outside CI) |
-| `make handoff` | the flow to GDS, then `make handoff-views` |
-| `make handoff-views` | GDS, LEF abstract, netlists, Liberty and SPEF at the slow, typical and fast corners, SDC, regression result and manifest from the database in build/flow and the sign-off output in build/signoff/peahen_cmp |
+| `make handoff` | the ECO layout to GDS, then `make handoff-views` of it into build/handoff, with the ECO's sign-off folder and bench |
+| `make handoff-frozen` | release 1.2's flow to GDS and its views into build/handoff-release-1.2 |
+| `make handoff-views` | GDS, LEF abstract, netlists, Liberty and SPEF at the slow, typical and fast corners, SDC, regression result and manifest from the database in FLOW_DIR (build/flow unless given) and the sign-off output in SIGNOFF_DIR |
 | `make model-readback` | the Liberty model of each corner against the hand-off netlist with its SPEF, port by port, after `make handoff-views` |
 | `make slack-compare` | the flow's final slack against sign-off's on the 100 worst setup and hold endpoints of each mode and corner, after a sign-off run |
 | `make delay-cells` | the delay cells and hold buffers of the final netlist by inserting stage and path class |
@@ -259,7 +282,11 @@ sign-off.
 | `make congestion REPORT_STAGE=cts` | a global route of a stage's database and a congestion heat map of each routing layer |
 | `make proof-occupancy` | the SymbiYosys attempt on the ring occupancy bound (outside CI) |
 | `make eco-copy eco-synth eco-changes` | the release 1.3 ECO's front end: patched copy, its synthesis by the frozen script, and the change list of cones that differ |
-| `make eco-layout eco-layout-gds` | the layout ECO on the frozen final database, into build/force_scheme2/layout (not converging yet) |
+| `make eco-layout eco-layout-gds` | the layout ECO on the frozen final database, into build/force_scheme2/layout (ECO_ROUNDS names its repair rounds) |
+| `make eco-bounds` | the bounds of the ECO's cells_added, cells_removed and nets_rerouted from the change list |
+| `make eco-image` | the ECO's cells drawn over its layout (final_eco.png) |
+| `python3 eco/force_scheme2/frozen_except.py` | the `[frozen]` except list of the ECO's configuration from the layout ECO's lists of removed cells and new leaves |
+| `python3 scripts/lef_compare.py A.lef B.lef` | two LEF abstracts compared pin by pin with their obstructions, pin order aside |
 | `make eco-bench` | lock, design, bench, coverage and mutants of the patched copy through `signoff` (in `make ci`) |
 | `make eco-signoff` | the ECO, its whole `signoff` run and the project's own checks on its layout (part of `make signoff`) |
 
