@@ -105,6 +105,22 @@ Closed:
   regression had 8 stops runs; the ECO's second-seed stops run is in the extra bench, which gatesim does
   not simulate, so the ECO has 4.
 
+Targets of release 1.3, from run 022's sign-off and own checks:
+
+| target | limit | run 022 |
+|---|---|---|
+| setup slack, both modes, every corner | 0 ns at least | -3.003 ns (func, slow); met at typical and fast and in shift |
+| hold slack, both modes, every corner | 0 ns at least | 0.0065 ns |
+| forced_bytes_per_1000_cycles | 1000 | 1000 |
+| short_records_bytes_per_1000_cycles | 1000 | 1000 |
+| block_latency_cycles | 11 at most | 9 |
+| start cells moved | 0 | 0 |
+| cells added, removed | 6,671 and 3,421 at most | 5,917 and 2,683 |
+| nets rerouted | 18,897 at most | 37,136 (missed) |
+| flops a scan chain | 400 at most | 400 (chains 7 to 15) |
+| clock insertion, skew (clk_core, slow) | 2.7 ns, 0.5 ns | 1.493 ns, 0.410 ns |
+| static IR drop | 3% per rail | 1.334 mV (0.111%) |
+
 Open:
 
 - Setup misses by 3.003 ns in func at the slow corner on 205 endpoints (run 022). The read select of the
