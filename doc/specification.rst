@@ -1019,7 +1019,9 @@ and one unnamed guard register), so every cone that it passes is checked again b
 under sat, and a cone that sat finds different is copied.
 
 The layout ECO locks every start cell, adds the copied gates and the new registers, removes the gates that
-no longer drive a load, and places and routes only what it added. A new register is a scan flop on the
+no longer drive a load, and places what it added by a global placement of the new cells alone. The
+detailed router did not converge with only the changed nets rerouted, so every signal net over the new
+cells is routed again. A new register is a scan flop on the
 nearest chain of its own clock and is clocked from an ungated leaf of that clock with fewer than eight
 sinks, or from a new leaf buffer. The ECO has its own sign-off configuration with the locked limits, a
 frozen table (ports, pins, pin order, outline, placement and clock tree) and goals: no start cell moved,
@@ -1049,8 +1051,8 @@ forced scheme (``ctrl_force_scheme2`` on clk_ctl, ``record_force``, ``stage_forc
 ``s2_size_force`` on clk_core). They join chains 0 to 15, whose ports are fixed, and these then hold
 6,232 flops against 6,400 places, 389.5 a chain on average against the limit of 400. That leaves 168
 places for the stitching of each new flop into the nearest chain with room. With the queue's entries at
-53 bits the change would add 542 flops, 6,505 in all, and the chains would not hold them. The layout ECO
-of run 021 was made with those entries and has not yet been repeated with the narrower ones.
+53 bits the change would add 542 flops, 6,505 in all, and the chains would not hold them, as run 021
+showed. In run 022 chain 6 holds 396 flops and chains 7 to 15 hold 400 each.
 
 The bounds of the frozen figures follow from the change list and release 1.2's netlists
 (``make eco-bounds``). Release 1.2 grew from 32,971 logic cells in synthesis to 44,021 in layout, by
