@@ -130,6 +130,9 @@ Open:
 - nets_rerouted is 37,136 against the bound of 18,897 derived from the change list (specification, section
   Functional ECO of release 1.3): the detailed router did not converge with only the changed nets
   rerouted, so every signal net over the new cells was routed again; signoff/pending.
+- `make model-readback` fails on the ECO's views at the slow corner: rst_host_n setup differs from the
+  netlist with its SPEF by 40.7 ps, beyond the 40 ps listed for it in release 1.2 (the ECO rerouted that
+  net). It stops there, so the typical and fast corners were not compared.
 - No hold repair round ran in the ECO. Hold is met, with 0.0065 ns design-wide and 38 ps on new paths in
   shift at the fast corner.
 - Not run: the ECO's repeat build (`make eco-layout-repeat`), `--release`, and `make signoff` from a clean
