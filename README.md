@@ -145,8 +145,9 @@ Open:
   counts for coverage and mutants, where every run must pass, but not for the bench check or at a
   release.
 
-`make ci`, the test command, passes from a fresh clone of commit d660adb with an empty HOME (9 of 9 steps,
-8 minutes 38 seconds at 8 threads), with the ECO's function checks as its third step.
+`make ci`, the test command, passes through `.ci/run` from a fresh clone of commit 0e72878 with an empty HOME
+and an empty environment but PATH (9 of 9 steps, 10 minutes 47 seconds at 8 threads), with the ECO's function
+checks as its third step.
 
 ## Release 1.2
 
