@@ -8,8 +8,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 STARTS = ["seed1", "seed2", "seed3", "ones"]
-STOPS_TEST = "test=stops"
+# runs of clk_buf stops and link drops: the stop regression, and the forced records' run of the ECO bench
+STOPS_TESTS = ("test=stops", "test=force_stops")
 MIN_STOPS = 40
+# stops runs on the final netlist that the regression needs: two runs from four starts each
+MIN_STOPS_RUNS = 8
 MAX_CYCLES = 50000
 
 STOP_LINE = re.compile(r"^stop regression: (\d+) clk_buf stops and (\d+) link drops in (\d+) clk_core cycles$")
@@ -118,7 +121,7 @@ def collect(folder, names, starts, problems):
             result["verdict"] = verdict(lines)
             if result["verdict"] != "PASS":
                 problems.append(f"{log}: {result['verdict']}")
-            if name.split(",")[0] == STOPS_TEST:
+            if name.split(",")[0] in STOPS_TESTS:
                 result["counts"] = stop_counts(lines, log, problems)
             runs.append(result)
     return runs
@@ -190,7 +193,7 @@ def stops_table(runs):
     keys = ("stops", "drops", "cycles", "blocks", "records", "aborted", "lost", "repeated", "corrupt")
     rows = []
     for run in runs:
-        if run["name"].split(",")[0] != STOPS_TEST:
+        if run["name"].split(",")[0] not in STOPS_TESTS:
             continue
         counts = run.get("counts") or {}
         values = [counts.get(key, "?") for key in keys]
@@ -218,8 +221,9 @@ def report(final, link, runs, rtl_folder, rtl_runs, starts, gatesim, bench_hash,
     text += [""]
 
     text += ["Stops runs on the final netlist", "-------------------------------", ""]
-    text += [f"The target is at least {MIN_STOPS} stops of clk_buf and {MIN_STOPS} link drops in under "
-             f"{MAX_CYCLES} clk_core cycles, with no lost, repeated or corrupt block.", ""]
+    text += [f"The target is at least {MIN_STOPS_RUNS} such runs, each with at least {MIN_STOPS} stops of clk_buf "
+             f"and {MIN_STOPS} link drops in under {MAX_CYCLES} clk_core cycles, with no lost, repeated or corrupt "
+             f"block. The runs counted are those of {' and '.join(STOPS_TESTS)} that the design's bench lists.", ""]
     text += stops_table(runs)
     text += [""]
     stops = [run["counts"] for run in runs if run.get("counts")]
@@ -303,6 +307,9 @@ def main():
         rtl_folder = args.signoff / "bench"
     if rtl_folder is not None:
         rtl_runs = collect(rtl_folder, names, [None], problems)
+    stops_runs = [run for run in runs if run["name"].split(",")[0] in STOPS_TESTS]
+    if len(stops_runs) < MIN_STOPS_RUNS:
+        problems.append(f"{len(stops_runs)} stops runs on the final netlist, fewer than {MIN_STOPS_RUNS}")
 
     if problems:
         for item in problems:
