@@ -1019,9 +1019,13 @@ and one unnamed guard register), so every cone that it passes is checked again b
 under sat, and a cone that sat finds different is copied.
 
 The layout ECO locks every start cell, adds the copied gates and the new registers, removes the gates that
-no longer drive a load, and places what it added by a global placement of the new cells alone. The
-detailed router did not converge with only the changed nets rerouted, so every signal net over the new
-cells is routed again. A new register is a scan flop on the
+no longer drive a load, and places what it added by a global placement of the new cells alone. As the
+frozen flow removes abc's buffers before placement, the ECO leaves the copied buffers out and connects
+their loads to their sources; repair_design then builds the new nets' buffer trees. Setup is repaired on
+placement estimates with every cell that the ECO made free, those trees included, and every start cell
+held: first with buffering, then, once any string of rebuffer cells that the buffering left is removed,
+by sizing, pin swaps and cloning alone. The detailed router did not converge with only the changed nets
+rerouted, so every signal net, and every clock net over the new cells, is routed again. A new register is a scan flop on the
 nearest chain of its own clock and is clocked from an ungated leaf of that clock with fewer than eight
 sinks, or from a new leaf buffer. The ECO has its own sign-off configuration with the locked limits, a
 frozen table (ports, pins, pin order, outline, placement and clock tree) and goals: no start cell moved,
