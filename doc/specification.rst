@@ -1025,7 +1025,9 @@ their loads to their sources; repair_design then builds the new nets' buffer tre
 placement estimates with every cell that the ECO made free, those trees included, and every start cell
 held: first with buffering, then, once any string of rebuffer cells that the buffering left is removed,
 by sizing, pin swaps and cloning alone. The detailed router did not converge with only the changed nets
-rerouted, so every signal net, and every clock net over the new cells, is routed again. A new register is a scan flop on the
+rerouted, so every signal net, and every clock net over the new cells, is routed again. After the routed
+rounds (setup at the slow corner, then hold one corner and mode a session), the nets that the antenna
+rounds leave are routed again in a session of their own. A new register is a scan flop on the
 nearest chain of its own clock and is clocked from an ungated leaf of that clock with fewer than eight
 sinks, or from a new leaf buffer. The ECO has its own sign-off configuration with the locked limits, a
 frozen table (ports, pins, pin order, outline, placement and clock tree) and goals: no start cell moved,

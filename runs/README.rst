@@ -217,3 +217,12 @@ beside this table.
      - 0
      - 847,994
      - forced Scheme 2 ECO routed on the release 1.2 layout, setup missed
+   * - 023
+     - forced Scheme 2 ECO routed again with the new nets' buffer trees and a mend of six open nets; frozen half of make signoff from a clean clone
+     - -0.439 (sign-off, func, slow)
+     - -11.29 (sign-off)
+     - 0.0054 (sign-off)
+     - 0
+     - 0
+     - 835,446
+     - forced Scheme 2 ECO with the new nets' buffer trees, setup from -3.003 to -0.438 ns

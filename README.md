@@ -13,9 +13,9 @@ It is one flat level, `peahen_cmp`, in IHP SG13G2 with six of the kit's SRAMs an
 
 Release 1.2 (below) is the signed-off layout. Release 1.3 adds CTRL.FORCE_SCHEME2, which commits every
 block of a record in Scheme 2, and a deeper entry queue in the expansion guard, as a functional ECO on the
-release 1.2 layout. Its function passes, and its layout is routed with no start cell moved (run 022), but
-setup misses by 3.003 ns at the slow corner: release 1.3 is open and not signed off (section Release 1.3,
-functional ECO).
+release 1.2 layout. Its function passes, and its layout is routed with no start cell moved (run 023), but
+setup misses by 0.439 ns at the slow corner (run 022: 3.003 ns): release 1.3 is open and not signed off
+(section Release 1.3, functional ECO).
 
 Release 1.2 is signed off on the specified grid: `signoff run signoff/peahen_cmp.toml --record` ends in `SIGNOFF PASS
 peahen_cmp: 30 passed; not applicable: frozen, rebuilt, levels, record` on the layout of run 018, built by
@@ -62,18 +62,25 @@ and the layout ECO `make eco-layout-gds`, a script on release 1.2's database. It
 configuration, `signoff/peahen_cmp-force_scheme2.toml`, with the locked limits, a `[frozen]` table and
 goals on the new figures.
 
-The ECO's layout is run 022 (ECO scripts at commit 29cf3e4, final.odb sha256 eeb56f20be31...), shown in
-runs/022_eco_cells.png. `signoff run signoff/peahen_cmp-force_scheme2.toml --record` on it ends in
-`SIGNOFF FAIL peahen_cmp-force_scheme2 (not signed off): 28 passed; failed: slack, goals`, so release 1.3
-is not signed off. Its figures are in runs/signoff.csv under peahen_cmp-force_scheme2.
+`make signoff` from a clean clone of commit 1596b80, with an empty build/ and HOME, built the frozen
+design to run 018's final.odb byte for byte (92 minutes), and its frozen sign-off ended in `SIGNOFF PASS
+peahen_cmp: 30 passed` (lock not applicable outside the project's folder) with the project's own checks
+passing (run 023). It was stopped in its ECO half, so `make signoff` as a whole has not run from a clean
+clone.
+
+The ECO's layout is run 023 (ECO scripts at commit cb00b7d, final.odb sha256 eb23bada881d...), shown in
+runs/023_eco_cells.png. Against run 022 it leaves abc's copied buffers out so that repair_design builds
+the new nets' trees, keeps those trees free during the setup repair (they had been frozen with the start
+cells, all sg13g2_buf_1), and removes strings of rebuffer cells before a second repair (specification,
+section Functional ECO of release 1.3). `signoff run signoff/peahen_cmp-force_scheme2.toml --record` on it ends in `SIGNOFF FAIL peahen_cmp-force_scheme2 (not signed off): 27 passed; failed: antenna; open: slack, goals`: setup misses by 0.439 ns, nets_rerouted misses its bound, and one net (net15384) breaks the Metal2 antenna rule at a ratio of 218.25 against 200. Release 1.3 is not signed off. Its figures are in runs/signoff.csv under peahen_cmp-force_scheme2.
 
 Closed:
 
 - Function: lock, design, bench (all 12 runs of the main bench and the five second-seed runs of the extra
   bench), coverage (lines 99.4%, branches 99.3%) and mutants (30 of 30, and 16 of 20 in control logic,
-  the four survivors being release 1.2's) pass, in `make eco-bench` and in run 022's sign-off. Figures:
-  bytes_per_1000_cycles 1000, forced_bytes_per_1000_cycles 1000, short_records_bytes_per_1000_cycles
-  1000, block_latency_cycles 9.
+  the four survivors being release 1.2's) pass, in `make eco-bench` and in run 022's sign-off; bench,
+  coverage and gatesim pass again in run 023's. Figures: bytes_per_1000_cycles 1000,
+  forced_bytes_per_1000_cycles 1000, short_records_bytes_per_1000_cycles 1000, block_latency_cycles 9.
 - Each new run fails on a planted fault of the RTL: the decision not forced (all five new runs), the bit
   sampled per block (force_switch), a core reset that keeps the bit and a host reset that clears it
   (force_resets, force_stops). With the queue back at 8 entries the short-record figure falls to 950, which
@@ -84,59 +91,76 @@ Closed:
   loaded (specification, section Entry queue). With 53-bit entries the 542 new flops did not fit the scan
   chains (review row 27); now 269 do, and chains 0 to 15 hold 6,232 flops, none over 400.
 - The change list (`make eco-changes`) names 515 registers whose cones changed, 269 new registers and
-  4,727 gates to copy. 2,877 endpoints outside the changed modules differ only in structure and keep their
-  frozen logic, each proved equal. yosys's equiv_simple had passed two cones that differ (scheme_in_force
-  and one unnamed guard register), and run 022's first route lacked the forced decision, which sign-off's
-  equiv and gatesim found. Every passed cone is now checked again by a sat miter, which found exactly
-  those two.
-- Run 022 passes, on the ECO layout, sign-off's equiv, rtl, gatesim (forced runs included), frozen (no
-  start cell moved; removed cells, new leaf buffers and new registers listed with a reason), drc, lvs,
-  antenna, routing, clocks, electrical and the rest of its 28 checks, and the project's own scan flush (20
-  chains), check_clocks (clk_core skew 0.410 ns at the slow corner), fourstate, trunk spacing and the
-  floorplan and scan check (67 checks).
-- The new clk_ctl to clk_core path ends at the unpacker and is timed with no exception: setup slack 5.248
-  ns and hold slack 1.060 ns at the slow corner, 0.263 ns hold at the fast corner, 785 um of routed wire
-  (run 022).
-- Hand-off views of the ECO layout (the views step of `make handoff`, manifest run 022): the LEF abstract
-  holds the same 228 pins, shapes and obstructions as release 1.2's in a different pin order, so its sha256
-  (8aa01734...) differs from release 1.2's (195287cf...), as `scripts/lef_compare.py` shows. The
-  regression report passes 48 runs on the final netlist, the forced runs among them, with 4 stops runs of
-  40 clk_buf stops and 40 link drops each and no block lost, repeated or corrupt. The release 1.2
-  regression had 8 stops runs; the ECO's second-seed stops run is in the extra bench, which gatesim does
-  not simulate, so the ECO has 4.
+  4,727 gates to copy, 635 of them abc's buffers, which the layout ECO leaves out. 2,877 endpoints outside
+  the changed modules differ only in structure and keep their frozen logic, each proved equal. Every cone
+  that yosys's equiv_simple passes is checked again by a sat miter, which found the two that it had passed
+  wrongly in run 022's first route.
+- Setup from -3.003 ns (run 022) to -0.439 ns (run 023 sign-off, 73 endpoints, 11.29 ns in all), hold met; the
+  worst path runs from ``u_scheme1_encoder.s1_size_first`` into a queue entry's write logic.
+- The ECO repeats: two builds side by side gave the same final.odb, byte for byte (sha256 b0056efe6231...,
+  the database before the mend session), each through the same stops and resumes (run 023).
+- The new clk_ctl to clk_core path ends at the unpacker and is timed with no exception: setup slack 4.754
+  ns and hold 1.430 ns at the slow corner, hold 0.377 ns at the fast corner, the registers 126.2 um apart
+  (run 023's flow reports).
+- The regression report now counts the stops runs and the forced force_stops runs (each of 40 clk_buf
+  stops and 40 link drops), and fails below 8 such runs on the final netlist; it was seen to fail with 4 on
+  the frozen design's folder with its second-seed run left out of the design file.
 
-Targets of release 1.3, from run 022's sign-off and own checks:
+- Hand-off views of run 023's final database (`make handoff-views` with the ECO's folders, manifest run
+  023): the LEF abstract (sha256 8aa0173468..., as run 022's) holds the same 228 pins, shapes and
+  obstructions as release 1.2's (195287cf02..., written again from run 018's database) in a different pin
+  order, as `scripts/lef_compare.py` shows. The regression report passes 48 runs on the final netlist, 8
+  of them stops runs (the stops and force_stops runs from four starts each), with 320 clk_buf stops and
+  320 link drops in all, 565 blocks compared and no block lost, repeated or corrupt.
+- The project's own scan flush (20 chains), fourstate, trunk spacing and floorplan and scan checks pass on
+  run 023's final database.
 
-| target | limit | run 022 |
+Targets of release 1.3, from run 023's sign-off and the flow's reports:
+
+| target | limit | run 023 |
 |---|---|---|
-| setup slack, both modes, every corner | 0 ns at least | -3.003 ns (func, slow); met at typical and fast and in shift |
-| hold slack, both modes, every corner | 0 ns at least | 0.0065 ns |
+| setup slack, both modes, every corner | 0 ns at least | -0.439 ns (func, slow); met at typical and fast and in shift |
+| hold slack, both modes, every corner | 0 ns at least | 0.0054 ns (fast corner) |
 | forced_bytes_per_1000_cycles | 1000 | 1000 |
 | short_records_bytes_per_1000_cycles | 1000 | 1000 |
 | block_latency_cycles | 11 at most | 9 |
 | start cells moved | 0 | 0 |
-| cells added, removed | 6,671 and 3,421 at most | 5,917 and 2,683 |
-| nets rerouted | 18,897 at most | 37,136 (missed) |
+| cells added, removed | 6,671 and 3,421 at most | 5,201 and 2,683 |
+| nets rerouted | 18,897 at most | 36,468 (missed) |
 | flops a scan chain | 400 at most | 400 (chains 7 to 15) |
-| clock insertion, skew (clk_core, slow) | 2.7 ns, 0.5 ns | 1.493 ns, 0.410 ns |
 | static IR drop | 3% per rail | 1.334 mV (0.111%) |
 
 Open:
 
-- Setup misses by 3.003 ns in func at the slow corner on 205 endpoints (run 022). The read select of the
-  18-entry queue runs through a serial string of fanout buffers and about 40 rebuffer cells from the ECO's
-  repair, and the new cells lie up to 760 um from their targets around the locked layout. Three layout
-  attempts (runs 021, 022's first route and 022 with its setup round) did not close it; signoff/pending.
-- nets_rerouted is 37,136 against the bound of 18,897 derived from the change list (specification, section
-  Functional ECO of release 1.3): the detailed router did not converge with only the changed nets
-  rerouted, so every signal net over the new cells was routed again; signoff/pending.
+- Setup misses by 0.439 ns in func at the slow corner on 73 endpoints (run 023), on paths from
+  ``s1_size_first`` of the Scheme 1 encoder through the new entry-write logic into the queue, and from the
+  queue's head into ``current``. The new cells lie 121 um from their targets on average and up to 443 um,
+  around the locked layout. The eco_final setup round is left out, since its route stopped (DRT-0105)
+  after a fill cell that failed the region check was removed; signoff/pending.
+- nets_rerouted misses its bound (specification, section Functional ECO of release 1.3): the detailed
+  router did not converge with only the changed nets rerouted (run 022), so every signal net is routed
+  again; signoff/pending.
+- Antenna: the antenna rounds moved six diodes to fill after their nets were routed, which left the nets
+  open (a first sign-off on the database before the mend failed routing, lvs, parasitics and antenna on
+  them); a mend session now routes those nets again (run 023), after which sign-off's routing, lvs and
+  parasitics pass, but net15384 breaks the Metal2 antenna rule (ratio 218.25 against 200); signoff/pending.
+  The mend was not repeated in a second folder.
 - `make model-readback` fails on the ECO's views at the slow corner: rst_host_n setup differs from the
-  netlist with its SPEF by 40.7 ps, beyond the 40 ps listed for it in release 1.2 (the ECO rerouted that
-  net). It stops there, so the typical and fast corners were not compared.
-- No hold repair round ran in the ECO. Hold is met, with 0.0065 ns design-wide and 38 ps on new paths in
-  shift at the fast corner.
-- Not run: the ECO's repeat build (`make eco-layout-repeat`), `--release`, and `make signoff` from a clean
-  clone, which now builds both the frozen design and the ECO.
+  netlist with its SPEF by 41.5 ps (run 023; run 022: 40.7 ps), beyond the 40 ps listed for it in release
+  1.2, as the ECO reroutes that net. It stops there, so the typical and fast corners were not compared.
+- check_clocks fails on the ECO layout: clk_core skew at the slow corner is 0.924 ns against 0.5 ns, with
+  insertion from 0.569 ns (``u_core_back.guard.queue[662]``, a new flop on a new leaf buffer) to 1.493 ns
+  (run 023; run 022: 0.410 ns). The new leaf buffers hang on the nearest leaf's parent that has a free load,
+  and nothing balances their insertion. At the fast corner skew is 0.400 ns; clk_ctl, clk_host and clk_buf
+  pass at both corners. Sign-off's clocks check passes.
+- The regression's 8 stops runs on the ECO's final netlist are the four starts of the stops run and of the
+  forced force_stops run. The second-seed stops run stands in the extra bench, which gatesim does not
+  simulate, so the ECO's final netlist has 4 runs of the stops test itself against release 1.2's 8.
+- Not run: one ECO build from an empty folder with the final scripts without stops (the repeat was shown
+  on the resumed builds), `--release`, and `make signoff` as a whole from a clean clone.
+- remove_rebuffer_strings names cells by the prefix ``rebuffer``, which two start cells of the frozen
+  layout also carry; remove_buffers refused them (RSZ-0097, dont_touch), and the frozen check passes, but
+  the list should hold only the ECO's own cells.
 - The registers run of the patched bench writes 0xFFFFFFFD to CTRL where the frozen run wrote all ones,
   since all ones now sets FORCE_SCHEME2 and forces the run's records. The write of all ones and its read of
   3 moved to force_switch. Every other existing run is unchanged.
