@@ -4,9 +4,8 @@ ECO_CHANGES ?= $(ECO_DIR)/changes.json
 ECO_START ?= build/flow/final.odb
 # the detailed router's result depends on its thread count, so the count is fixed here
 ECO_CORES ?= 8
-# The last setup round, eco_final, is left out: its placement left one fill cell that failed the
-# region check, and its route stopped (DRT-0105) once that cell was removed in the same session.
-ECO_ROUNDS ?= eco_setup eco_fast eco_slow_hold eco_shift eco_shift_slow
+# every round; a round whose placement removed a failing fill cell is routed in a session of its own
+ECO_ROUNDS ?= eco_setup eco_fast eco_slow_hold eco_shift eco_shift_slow eco_final
 
 ECO_LAYOUT_ENV = BLOCK_DIR=flow/$(BLOCK) STAGE_DIR=$(ECO_LAYOUT_DIR) FLOW_SCRIPTS=flow NUM_CORES=$(ECO_CORES) \
 	SDC_FILES="$(SDC_FILES)" SHIFT_SDC_FILES="$(SHIFT_SDC_FILES)" ECO_START=$(ECO_START) ECO_CHANGES=$(ECO_CHANGES) \
