@@ -1025,11 +1025,15 @@ their loads to their sources; repair_design then builds the new nets' buffer tre
 placement estimates with every cell that the ECO made free, those trees included, and every start cell
 held: first with buffering, then, once any string of rebuffer cells that the buffering left is removed,
 by sizing, pin swaps and cloning alone. The detailed router did not converge with only the changed nets
-rerouted, so every signal net, and every clock net over the new cells, is routed again. After the routed
-rounds (setup at the slow corner, then hold one corner and mode a session), the nets that the antenna
-rounds leave are routed again in a session of their own. A new register is a scan flop on the
-nearest chain of its own clock and is clocked from an ungated leaf of that clock with fewer than eight
-sinks, or from a new leaf buffer. The ECO has its own sign-off configuration with the locked limits, a
+rerouted, so every signal net, and every clock net over the new cells, is routed again. The routed
+rounds repair setup at the slow corner, then hold one corner and mode a session, then setup again. A
+diode that repair_antennas cannot legalize takes the nearest fill, and its net is then routed afresh in a
+session of its own; after the last round the nets that the antenna rounds leave are routed afresh once
+more and the antenna rounds run again on them. A new register is a scan flop on the nearest chain of its
+own clock and is clocked from an ungated leaf of that clock with fewer than eight sinks, or from a new
+leaf buffer under the parent of such a leaf. Only leaves at the depth of most of their clock's leaves
+count (13 buffers on clk_core, 4 on clk_ctl), and no leaf of a macro tree, so that a new flop's clock
+arrives with its neighbours'. The ECO has its own sign-off configuration with the locked limits, a
 frozen table (ports, pins, pin order, outline, placement and clock tree) and goals: no start cell moved,
 and the forced and short-record rates of one byte per core cycle.
 
