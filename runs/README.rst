@@ -226,3 +226,12 @@ beside this table.
      - 0
      - 835,446
      - forced Scheme 2 ECO with the new nets' buffer trees, setup from -3.003 to -0.438 ns
+   * - 024
+     - forced Scheme 2 ECO with new flops at the register trees' leaf depth and the antenna mends; one build from an empty folder
+     - -0.431 (flow, func, slow)
+     - -2.460 (flow)
+     - -0.002 (flow, shift, fast)
+     - 0
+     - 0
+     - 
+     - forced Scheme 2 ECO with new flops at the leaf depth, clk_core skew back to 0.392 ns
