@@ -316,7 +316,12 @@ hold the core in this case. A depth of 32 would keep the pointers plain counters
 entries would add 532 flops, more than the scan chains have room for in the released layout.
 
 A queued entry holds 38 bits. The block's ring words and stream words are not stored, because both are
-rebuilt when the entry is loaded. The current entry keeps the full fields, with both counts.
+rebuilt when the entry is loaded. The current entry keeps the full fields, with both counts. The entry at
+the queue's head is held once more in a register of its own, head_entry, which equals the slot that the
+head pointer names in every cycle: each cycle it takes the slot that the head moves to, or the entry that
+is written to that slot in the same cycle. The load then reads no 18-way select, whose path from the head
+pointer through the select and the rebuild into the current entry was the layout's worst setup path
+without it (run 024).
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +396,7 @@ at t + 66 and falls after the next entry is loaded at t + 172, so the core waits
 run short_records measures the rate of short records behind full blocks (FIGURE
 short_records_bytes_per_1000_cycles). The queue grows from 8 entries of 53 bits (424 flops) to 18 entries
 of 38 bits (684 flops), which is 260 more flops with their write enables and read multiplexers. The wider
-head, tail and count add 5 flops. No other size in the guard changes.
+head, tail and count add 5 flops and the head entry 38. No other size in the guard changes.
 
 Clocks
 ------
@@ -1026,7 +1031,10 @@ placement estimates with every cell that the ECO made free, those trees included
 held: first with buffering, then, once any string of rebuffer cells that the buffering left is removed,
 by sizing, pin swaps and cloning alone. The detailed router did not converge with only the changed nets
 rerouted, so every signal net, and every clock net over the new cells, is routed again. The routed
-rounds repair setup at the slow corner, then hold one corner and mode a session, then setup again. A
+rounds repair setup at the slow corner, then hold one corner and mode a session, then setup again and
+hold at the fast corner in both modes once more. A hold round reads the new paths and every path into a
+start flop on a clock net that took a new flop or a new leaf buffer, whose clock now arrives a little
+later; a start flop takes a delay cell at its pin and does not move. A
 diode that repair_antennas cannot legalize takes the nearest fill, and its net is then routed afresh in a
 session of its own; after the last round the nets that the antenna rounds leave are routed afresh once
 more and the antenna rounds run again on them. A new register is a scan flop on the nearest chain of its
@@ -1045,33 +1053,36 @@ and the forced and short-record rates of one byte per core cycle.
      - change
    * - flops on chains 0 to 15
      - 5,963 (6,400 places)
-     - 269 more, 6,232 in all
+     - 310 more and 3 fewer, 6,270 in all
    * - registers whose cone changes
      -
-     - 515
+     - 512
    * - gates copied
      -
-     - 4,727
+     - 4,992
    * - synthesized cells
      - 32,965
-     - 34,618
+     - 35,067
 
-The new flops are the queue's 260, the 5 of its wider head, tail and count, and the 4 that carry the
-forced scheme (``ctrl_force_scheme2`` on clk_ctl, ``record_force``, ``stage_force`` and
-``s2_size_force`` on clk_core). They join chains 0 to 15, whose ports are fixed, and these then hold
-6,232 flops against 6,400 places, 389.5 a chain on average against the limit of 400. That leaves 168
-places for the stitching of each new flop into the nearest chain with room. With the queue's entries at
+The new flops are the queue's 260, the head entry's 38, the 5 of its head pointer and the 3 of its wider
+tail and count, and the 4 that carry the forced scheme (``ctrl_force_scheme2`` on clk_ctl,
+``record_force``, ``stage_force`` and ``s2_size_force`` on clk_core). The head pointer is loaded in
+every cycle, so synthesis gives its three old bits flops of another name, and those three leave their
+chain. The chains 0 to 15, whose ports are fixed, then hold 6,270 flops against 6,400 places, 391.9 a
+chain on average against the limit of 400. That leaves 130 places for the stitching of each new flop
+into the nearest chain with room. With the queue's entries at
 53 bits the change would add 542 flops, 6,505 in all, and the chains would not hold them, as run 021
 showed. In run 022 chain 6 holds 396 flops and chains 7 to 15 hold 400 each.
 
 The bounds of the frozen figures follow from the change list and release 1.2's netlists
 (``make eco-bounds``). Release 1.2 grew from 32,971 logic cells in synthesis to 44,021 in layout, by
-1.335, with tie cells, the clock tree, timing repair and hold cells. Applied to the 4,996 listed cells and
-new registers, that gives at most 6,671 cells added. Only a gate of the 515 changed registers' old fan-in
-cones can lose every load, and those cones hold 3,421 cells in release 1.2's final netlist, so at most
-3,421 cells are removed. A rerouted net is the output net of an added cell or a net that one of them
-splits (two for each added cell), a net of the old cones (4,074), an existing net that the list reads (943)
-or the scan and clock net of a new flop (two each), at most 18,897 in all.
+1.335, with tie cells, the clock tree, timing repair and hold cells. Applied to the 4,992 listed cells and
+310 new registers, that gives at most 7,079 cells added. Only a gate of the 512 changed registers' old
+fan-in cones, or one of the 3 registers that leave, can be removed, and those cones hold 3,416 cells in
+release 1.2's final netlist, so at most 3,419 cells are removed. A rerouted net is the output net of an
+added cell or a net that one of them splits (two for each added cell), a net of the old cones (4,069), an
+existing net that the list reads (981) or the scan and clock net of a new flop (two each), at most 19,828
+in all.
 
 .. list-table::
    :header-rows: 1
@@ -1079,13 +1090,13 @@ or the scan and clock net of a new flop (two each), at most 18,897 in all.
    * - figure
      - bound
    * - cells_added
-     - 6,671
+     - 7,079
    * - cells_removed
-     - 3,421
+     - 3,419
    * - cells_moved
      - 0
    * - nets_rerouted
-     - 18,897
+     - 19,828
 
 Sizes fixed at RTL freeze
 -------------------------

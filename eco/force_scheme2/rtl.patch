@@ -168,7 +168,7 @@ diff -ruN a/rtl/expansion_guard.sv b/rtl/expansion_guard.sv
    logic       queue_empty;
  
    block_fields current;
-@@ -207,7 +241,7 @@
+@@ -207,36 +241,70 @@
    logic        push;
  
    // a block is loaded only into an idle replay, to keep the word status compare away from the load enables
@@ -177,8 +177,23 @@ diff -ruN a/rtl/expansion_guard.sv b/rtl/expansion_guard.sv
    assign load_current = ~current_valid;
    assign take_queue = load_current & ~queue_empty;
    assign take_incoming = load_current & queue_empty & incoming_valid;
-@@ -221,22 +255,50 @@
+   assign push = incoming_valid & ~take_incoming;
+ 
++  // The entry at the head is kept in a register of its own, so that the load reads no 18-way select.
++  // head_entry equals queue[queue_head] in every cycle: it takes the slot that the head points to next,
++  // or the entry written there in the same cycle.
++  queue_entry  head_entry;
++  logic [4:0]  next_head;
++
++  assign next_head = take_queue ? ((queue_head == LAST_SLOT) ? 5'd0 : queue_head + 5'd1) : queue_head;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       queue <= '0;
+       queue_head <= '0;
+       queue_tail <= '0;
        queue_count <= '0;
++      head_entry <= '0;
      end else begin
        if (push) begin
 -        queue[queue_tail] <= incoming;
@@ -186,11 +201,12 @@ diff -ruN a/rtl/expansion_guard.sv b/rtl/expansion_guard.sv
 +        queue[queue_tail] <= incoming_queued;
 +        queue_tail <= (queue_tail == LAST_SLOT) ? 5'd0 : queue_tail + 5'd1;
        end
-       if (take_queue) begin
+-      if (take_queue) begin
 -        queue_head <= queue_head + 3'd1;
-+        queue_head <= (queue_head == LAST_SLOT) ? 5'd0 : queue_head + 5'd1;
-       end
+-      end
 -      queue_count <= queue_count + {3'b0, push} - {3'b0, take_queue};
++      queue_head <= next_head;
++      head_entry <= (push && queue_tail == next_head) ? incoming_queued : queue[next_head];
 +      queue_count <= queue_count + {4'b0, push} - {4'b0, take_queue};
      end
    end
@@ -198,13 +214,11 @@ diff -ruN a/rtl/expansion_guard.sv b/rtl/expansion_guard.sv
 +  // queued block rebuilt at the load
 +  // An entry is loaded only after the previous one has released its ends, so a queued block starts at its ring's release pointer and its ring words are its end less that pointer.
 +  // An abort entry rebuilds zero ring words and a word count that differs from the incoming one, which is harmless because an abort chunk is never a first chunk and the aligner reads the count only from a first chunk.
-+  queue_entry  head_entry;
 +  logic [8:0]  s1_head_words;
 +  logic [8:0]  s2_head_words;
 +  logic [8:0]  head_ring_words;
 +  block_entry  head_block;
 +
-+  assign head_entry = queue[queue_head];
 +  assign s1_head_words = head_entry.s1_end[8:0] - s1_release[8:0];
 +  assign s2_head_words = head_entry.s2_end[8:0] - s2_release[8:0];
 +  assign head_ring_words = head_entry.scheme ? s2_head_words : s1_head_words;
@@ -233,7 +247,7 @@ diff -ruN a/rtl/expansion_guard.sv b/rtl/expansion_guard.sv
  
    always_comb begin
      if (next_entry.abort_entry) begin
-@@ -542,11 +604,11 @@
+@@ -542,11 +610,11 @@
    // core hold
    logic [9:0] s1_occupancy;
    logic [9:0] s2_occupancy;
