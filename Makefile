@@ -168,16 +168,23 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= unrecorded
 HANDOFF_COMMIT := $(shell git rev-parse --short HEAD)
 SIGNOFF_DIR ?= build/signoff/$(BLOCK)
-HANDOFF_ENV := $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_RUN=$(HANDOFF_RUN)
+HANDOFF_PIN_ORDER ?=
+HANDOFF_ENV := $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_RUN=$(HANDOFF_RUN) \
+	HANDOFF_PIN_ORDER=$(HANDOFF_PIN_ORDER)
 
 REGRESSION_DESIGN ?= design.json
 
 .PHONY: handoff-views handoff-frozen
 
 # release 1.3: the views of the ECO layout, with its own sign-off folder and bench
+# Its abstract lists the pins in release 1.2's order, which the ECO's database, read back from a DEF,
+# does not keep.
 handoff: eco-layout-gds
+	PIN_ORDER_ODB=$(ECO_START) PIN_ORDER_OUT=build/force_scheme2/layout/start_pin_order.txt \
+		$(OPENROAD) flow/handoff_pin_order.tcl
 	$(MAKE) handoff-views FLOW_DIR=build/force_scheme2/layout SIGNOFF_DIR=build/signoff/$(BLOCK)-force_scheme2 \
-		REGRESSION_DESIGN=designs/$(BLOCK)-force_scheme2.json
+		REGRESSION_DESIGN=designs/$(BLOCK)-force_scheme2.json \
+		HANDOFF_PIN_ORDER=build/force_scheme2/layout/start_pin_order.txt
 
 # release 1.2, the frozen base, in a folder of its own
 handoff-frozen: gds

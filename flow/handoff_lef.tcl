@@ -29,6 +29,47 @@ proc lef_rect {text} {
     lmap value $text {expr {round($value * 1000)}}
 }
 
+# The abstract lists the pins in the database's order of ports. An ECO's database, which comes
+# back from a DEF, has them in another order than the database that it started from, so its
+# abstract can take the start's order from a file of port names, one a line.
+proc order_pins {lines order_file} {
+    set channel [open $order_file]
+    set order [lsearch -all -inline -not -exact [split [read $channel] "\n"] ""]
+    close $channel
+    set prefix {}
+    set suffix {}
+    set blocks [dict create]
+    set owner ""
+    foreach line $lines {
+        if {$owner eq "" && [regexp {^  PIN (\S+)$} $line -> owner]} {
+            if {[dict exists $blocks $owner]} {
+                utl::error FLW 43 "pin $owner twice in the abstract"
+            }
+            if {[llength $suffix]} {
+                utl::error FLW 45 "lines between the abstract's pins, which order_pins does not keep"
+            }
+            dict set blocks $owner [list $line]
+        } elseif {$owner ne ""} {
+            dict lappend blocks $owner $line
+            if {$line eq "  END $owner"} {
+                set owner ""
+            }
+        } elseif {[dict size $blocks]} {
+            lappend suffix $line
+        } else {
+            lappend prefix $line
+        }
+    }
+    if {$owner ne "" || [lsort [dict keys $blocks]] ne [lsort $order]} {
+        utl::error FLW 44 "the abstract's pins differ from those in $order_file"
+    }
+    set ordered $prefix
+    foreach name $order {
+        lappend ordered {*}[dict get $blocks $name]
+    }
+    return [concat $ordered $suffix]
+}
+
 # write_abstract_lef covers every occupied layer with one obstruction over the whole block,
 # pins included, so a router that honours it can't reach a pin. Each pin is cut out of the
 # obstruction on its layer with the layer's minimum spacing around it.
@@ -97,6 +138,10 @@ proc open_pins_in_obstructions {abstract_lef lef} {
         }
     }
     append section_text "  END\n"
+
+    if {[info exists ::env(HANDOFF_PIN_ORDER)] && $::env(HANDOFF_PIN_ORDER) ne ""} {
+        set head [order_pins $head $::env(HANDOFF_PIN_ORDER)]
+    }
 
     set output [open $lef w]
     puts $output [join $head "\n"]
