@@ -264,7 +264,19 @@ Both rings take every block and are released together, so the ring occupancy doe
      - The queued entry drops its ring and stream word counts, which are rebuilt at the load from the
        ring ends, the release pointers and a 3-bit difference (specification, section "Entry queue").
        Entries are 38 bits, the ECO adds 269 flops, and chains 0 to 15 hold 6,232 against 6,400.
+       With the head entry of row 28 the ECO adds 310 flops and removes 3, 6,270 against 6,400.
      - check_floorplan on the ECO layout, which counts every chain
+   * - 28
+     - The load of a queued block reads the queue's 18-way select and then rebuilds the ring and stream
+       word counts (two 9-bit sums) on the way into the current entry, all in one clk_core cycle. On the
+       routed ECO this path missed setup by 0.431 ns at the slow corner (run 024, found on the layout,
+       not by the review).
+     - serious
+     - The entry at the head is held in a register of its own, which always equals the slot that the
+       head pointer names (specification, section "Entry queue"); the select moves ahead of that
+       register.
+     - bench (all runs compare every block with the model), coverage and mutants on the patched RTL, and
+       sign-off slack on the ECO layout (run 025)
 
 Figures recomputed and found to hold
 ------------------------------------
