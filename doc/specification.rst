@@ -1072,7 +1072,7 @@ chain. The chains 0 to 15, whose ports are fixed, then hold 6,270 flops against 
 chain on average against the limit of 400. That leaves 130 places for the stitching of each new flop
 into the nearest chain with room. With the queue's entries at
 53 bits the change would add 542 flops, 6,505 in all, and the chains would not hold them, as run 021
-showed. In run 022 chain 6 holds 396 flops and chains 7 to 15 hold 400 each.
+showed. In run 025 chain 4 holds 379 flops and chains 5 to 15 hold 400 each.
 
 The bounds of the frozen figures follow from the change list and release 1.2's netlists
 (``make eco-bounds``). Release 1.2 grew from 32,971 logic cells in synthesis to 44,021 in layout, by
