@@ -4,9 +4,10 @@ ECO_CHANGES ?= $(ECO_DIR)/changes.json
 ECO_START ?= build/flow/final.odb
 # the detailed router's result depends on its thread count, so the count is fixed here
 ECO_CORES ?= 8
-# every round; a round whose placement removed a failing fill cell is routed in a session of its own.
-# The last setup round's sizing can take hold margin, so hold at the fast corner is checked after it.
-ECO_ROUNDS ?= eco_setup eco_fast eco_slow_hold eco_shift eco_shift_slow eco_final eco_final_fast eco_final_shift
+# The last setup round (eco_final) and the hold rounds after it are left out: in run 025 its antenna
+# round could not legalize a diode inside an exclusive region, and every session after that failure
+# stopped (a database that read_db crashed on, then a failed placement of the diode).
+ECO_ROUNDS ?= eco_setup eco_fast eco_slow_hold eco_shift eco_shift_slow
 
 ECO_LAYOUT_ENV = BLOCK_DIR=flow/$(BLOCK) STAGE_DIR=$(ECO_LAYOUT_DIR) FLOW_SCRIPTS=flow NUM_CORES=$(ECO_CORES) \
 	SDC_FILES="$(SDC_FILES)" SHIFT_SDC_FILES="$(SHIFT_SDC_FILES)" ECO_START=$(ECO_START) ECO_CHANGES=$(ECO_CHANGES) \
