@@ -100,6 +100,37 @@ ec5eb64), it has sha256 195287cf02ad..., release 1.2's LEF byte for byte.
 
 The picture shows the ECO's cells (red) over the layout, with the match window region in blue.
 
+make signoff from a clean clone, and the repeat
+-----------------------------------------------
+
+``make signoff`` was started from a clean clone of commit c7b4a2c (this run's scripts) with an empty
+build/ and HOME, in an environment of PATH, HOME, TMPDIR and the tool paths (PYTHON_EXE, FLOW_HOME,
+PDK_ROOT) only, at 03:47 UTC, beside this run. It ran as a whole for the first time, in 16,189 s (4 h 30
+min, sharing the cores with this run and run 025), and exited with status 2:
+
+- the frozen design: final.odb as run 018's; ``SIGNOFF PASS peahen_cmp: 30 passed; not applicable: lock,
+  frozen, rebuilt, levels`` (lock is not applicable outside the project's folder); scan flush (20
+  chains), check_clocks, fourstate, trunk spacing and the floorplan and scan check pass;
+- the ECO: its final.odb has sha256 710f310934f9..., this run's byte for byte, so two builds from empty
+  folders give the same database. Its sign-off:
+
+::
+
+   SIGNOFF FAIL peahen_cmp-force_scheme2 (not signed off): 27 passed; failed: antenna; open: slack, goals;
+   not applicable: lock, rebuilt, levels, faults
+   FAIL  antenna  fail pending/*: nothing fails under the pending row peahen_cmp-force_scheme2:antenna:
+                  remove the row
+   OPEN  slack    setup/func/slow_1p08V_125C: -0.43086 ns, u_core_back.guard.queue_head[0]$_DFFE_PN0P_/Q
+                  to u_core_back.guard.current[9]$_DFFE_PN0P_/D; 23 of 14663 endpoints miss, by 2.46 ns
+                  hold/shift/fast_1p32V_m40C: -0.001555 ns, scan_in[6] to
+                  u_core_back.s2_buffer.bank_read_register[46]$_DFF_PN0_/SCD
+
+  Antenna failed only on its stale pending row: no net breaks the rule (the row was removed in commit
+  5123cd8). The goals row is nets_rerouted, as before. The project's own checks on the ECO layout (scan
+  flush, check_clocks, fourstate, trunk spacing, floorplan and scan check) pass.
+
+This sign-off was run without ``--record``, so runs/signoff.csv holds no figures of this run.
+
 What this run led to
 --------------------
 

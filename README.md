@@ -13,9 +13,9 @@ It is one flat level, `peahen_cmp`, in IHP SG13G2 with six of the kit's SRAMs an
 
 Release 1.2 (below) is the signed-off layout. Release 1.3 adds CTRL.FORCE_SCHEME2, which commits every
 block of a record in Scheme 2, and a deeper entry queue in the expansion guard, as a functional ECO on the
-release 1.2 layout. Its function passes, and its layout is routed with no start cell moved (run 023), but
-setup misses by 0.439 ns at the slow corner (run 022: 3.003 ns): release 1.3 is open and not signed off
-(section Release 1.3, functional ECO).
+release 1.2 layout. Its function passes, and its layout is routed with no start cell moved (run 025), but
+it is not signed off: setup misses at the slow corner and nets_rerouted misses its bound (section
+Release 1.3, functional ECO).
 
 Release 1.2 is signed off on the specified grid: `signoff run signoff/peahen_cmp.toml --record` ends in `SIGNOFF PASS
 peahen_cmp: 30 passed; not applicable: frozen, rebuilt, levels, record` on the layout of run 018, built by
@@ -54,120 +54,103 @@ pins and on the crossings keep the repair margin of 50 ps and were not timed wit
 ## Release 1.3, functional ECO (open, not signed off)
 
 The frozen design is unchanged: rtl/, constraints/, model/, tb/ and tests/cases/ are those of release 1.2,
-and `make gds` from a clean clone of commit 2c8115a gave run 018's final.odb (sha256 93936ee66c48...) and
-its DEF, netlist, GDS and routed database byte for byte in 51 minutes (run 020). Release 1.2 stays the
-frozen base that still builds, and its own sign-off is unchanged. The change is three patches in
-eco/force_scheme2/ (RTL, model, bench), which `make eco-copy` applies to a copy in build/force_scheme2/src,
-and the layout ECO `make eco-layout-gds`, a script on release 1.2's database. It has its own sign-off
-configuration, `signoff/peahen_cmp-force_scheme2.toml`, with the locked limits, a `[frozen]` table and
-goals on the new figures.
+and `make gds` from a clean clone gives run 018's final.odb (sha256 93936ee66c48...) byte for byte (runs
+020, 023 and 024). Release 1.2 stays the frozen base that still builds, and its own sign-off is unchanged.
+The change is three patches in eco/force_scheme2/ (RTL, model, bench), which `make eco-copy` applies to a
+copy in build/force_scheme2/src, and the layout ECO `make eco-layout-gds`, a script on release 1.2's
+database. It has its own sign-off configuration, `signoff/peahen_cmp-force_scheme2.toml`, with the locked
+limits, a `[frozen]` table and goals on the new figures.
 
-`make signoff` from a clean clone of commit 1596b80, with an empty build/ and HOME, built the frozen
-design to run 018's final.odb byte for byte (92 minutes), and its frozen sign-off ended in `SIGNOFF PASS
-peahen_cmp: 30 passed` (lock not applicable outside the project's folder) with the project's own checks
-passing (run 023). It was stopped in its ECO half, so `make signoff` as a whole has not run from a clean
-clone.
+The ECO's layout is run 025 (RTL patch and ECO scripts of commit 5123cd8, with the default rounds; final
+database after one mend session, see below), shown in runs/025_eco_cells.png. Against run 023 it clocks
+new flops only from register-tree leaves at the trees' leaf depth (clk_core skew back to 0.390 ns), routes
+again the nets of diodes that an antenna round moves, reads hold into start flops whose clock leaf took
+new loads, and holds the queue's head entry in a register of its own (specification, sections Entry queue
+and Functional ECO of release 1.3). Its final database has one open clock net (below), and its sign-off (`signoff run signoff/peahen_cmp-force_scheme2.toml --record`) is in runs/025_eco_head_entry.rst. Release 1.3 is not signed off.
 
-The ECO's layout is run 023 (ECO scripts at commit cb00b7d, final.odb sha256 eb23bada881d...), shown in
-runs/023_eco_cells.png. Against run 022 it leaves abc's copied buffers out so that repair_design builds
-the new nets' trees, keeps those trees free during the setup repair (they had been frozen with the start
-cells, all sg13g2_buf_1), and removes strings of rebuffer cells before a second repair (specification,
-section Functional ECO of release 1.3). `signoff run signoff/peahen_cmp-force_scheme2.toml --record` on it ends in `SIGNOFF FAIL peahen_cmp-force_scheme2 (not signed off): 27 passed; failed: antenna; open: slack, goals`: setup misses by 0.439 ns, nets_rerouted misses its bound, and one net (net15384) breaks the Metal2 antenna rule at a ratio of 218.25 against 200. Release 1.3 is not signed off. Its figures are in runs/signoff.csv under peahen_cmp-force_scheme2.
+`make signoff` from a clean clone of commit c7b4a2c (run 024's scripts), with an empty build/ and HOME and
+an environment of PATH, HOME, TMPDIR and the tool paths only, ran as a whole for the first time: it built
+the frozen design to run 018's final.odb, signed it off (`SIGNOFF PASS peahen_cmp: 30 passed`, lock not
+applicable outside the project's folder) with the project's own checks passing, then built the ECO to
+run 024's final.odb byte for byte (sha256 710f310934f9..., the same as the build in the project's folder)
+and ended in `SIGNOFF FAIL peahen_cmp-force_scheme2 (not signed off): 27 passed; failed: antenna; open:
+slack, goals`, where antenna failed only because its pending row had nothing left under it (the row is
+now removed), in 16,189 s (4 h 30 min, sharing the cores with runs 024 and 025) (run 024).
 
 Closed:
 
-- Function: lock, design, bench (all 12 runs of the main bench and the five second-seed runs of the extra
-  bench), coverage (lines 99.4%, branches 99.3%) and mutants (30 of 30, and 16 of 20 in control logic,
-  the four survivors being release 1.2's) pass, in `make eco-bench` and in run 022's sign-off; bench,
-  coverage and gatesim pass again in run 023's. Figures: bytes_per_1000_cycles 1000,
-  forced_bytes_per_1000_cycles 1000, short_records_bytes_per_1000_cycles 1000, block_latency_cycles 9.
+- Function of the patched RTL (head entry included): lock, design, bench (the 12 runs of the main bench
+  and the five second-seed runs of the extra bench), coverage (lines 99.4%, branches 99.3%) and mutants
+  (the same five survivors as release 1.2, Known weaknesses) pass in `make eco-bench`. Figures:
+  bytes_per_1000_cycles 1000, forced_bytes_per_1000_cycles 1000, short_records_bytes_per_1000_cycles
+  1000, block_latency_cycles 9.
 - Each new run fails on a planted fault of the RTL: the decision not forced (all five new runs), the bit
   sampled per block (force_switch), a core reset that keeps the bit and a host reset that clears it
   (force_resets, force_stops). With the queue back at 8 entries the short-record figure falls to 950, which
   the goal of 1000 fails.
-- The model's unit tests pass in the patched copy, and the model without the flag gives the frozen model's
-  output, so the patched generator writes the 21 frozen case files byte for byte.
-- The queue's entries are 38 bits, since the ring and stream word counts are rebuilt when an entry is
-  loaded (specification, section Entry queue). With 53-bit entries the 542 new flops did not fit the scan
-  chains (review row 27); now 269 do, and chains 0 to 15 hold 6,232 flops, none over 400.
-- The change list (`make eco-changes`) names 515 registers whose cones changed, 269 new registers and
-  4,727 gates to copy, 635 of them abc's buffers, which the layout ECO leaves out. 2,877 endpoints outside
-  the changed modules differ only in structure and keep their frozen logic, each proved equal. Every cone
-  that yosys's equiv_simple passes is checked again by a sat miter, which found the two that it had passed
-  wrongly in run 022's first route.
-- Setup from -3.003 ns (run 022) to -0.439 ns (run 023 sign-off, 73 endpoints, 11.29 ns in all), hold met; the
-  worst path runs from ``u_scheme1_encoder.s1_size_first`` into a queue entry's write logic.
-- The ECO repeats: two builds side by side gave the same final.odb, byte for byte (sha256 b0056efe6231...,
-  the database before the mend session), each through the same stops and resumes (run 023).
-- The new clk_ctl to clk_core path ends at the unpacker and is timed with no exception: setup slack 4.754
-  ns and hold 1.430 ns at the slow corner, hold 0.377 ns at the fast corner, the registers 126.2 um apart
-  (run 023's flow reports).
-- The regression report now counts the stops runs and the forced force_stops runs (each of 40 clk_buf
-  stops and 40 link drops), and fails below 8 such runs on the final netlist; it was seen to fail with 4 on
-  the frozen design's folder with its second-seed run left out of the design file.
+- The model's unit tests pass in the patched copy, and the patched generator writes the 21 frozen case
+  files byte for byte.
+- The change list (`make eco-changes`) names 512 registers whose cones changed, 310 new registers, 3
+  removed and 4,992 gates to copy; cells_added, cells_removed and nets_rerouted have bounds of 7,079,
+  3,419 and 19,828 (specification, Functional ECO of release 1.3).
+- The ECO repeats: run 024's database was built twice from empty folders, in the project's folder and in
+  the clean clone, with the same final.odb byte for byte (sha256 710f310934f9...).
+- Clock insertion and skew (check_clocks) pass on runs 024 and 025; run 023's failure came from a new flop
+  on a macro tree's leaf and from new leaf buffers above the leaf depth.
+- Antenna: no net breaks the rule on runs 024 (sign-off in the clean clone) and 025 (flow check); the
+  diodes that an antenna round moves to fill have their nets routed again in a session of their own.
+- The new clk_ctl to clk_core path ends at the unpacker and is timed with no exception (run 025: setup
+  4.743 ns and hold 1.573 ns at the slow corner, hold 0.284 ns at the fast corner in shift, the registers
+  518.7 um apart).
+- The ECO's LEF abstract lists its pins in release 1.2's order (`make handoff` writes the order from the
+  start database), and written so from run 024's database it is release 1.2's LEF byte for byte (sha256
+  195287cf02ad..., the LEF written again from run 018's database).
+- The regression report counts the stops and force_stops runs and fails below 8 of them on the final
+  netlist (seen to fail with 4); run 023's hand-off passed it with 8 stops runs, 320 clk_buf stops and 320
+  link drops.
 
-- Hand-off views of run 023's final database (`make handoff-views` with the ECO's folders, manifest run
-  023): the LEF abstract (sha256 8aa0173468..., as run 022's) holds the same 228 pins, shapes and
-  obstructions as release 1.2's (195287cf02..., written again from run 018's database) in a different pin
-  order, as `scripts/lef_compare.py` shows. The regression report passes 48 runs on the final netlist, 8
-  of them stops runs (the stops and force_stops runs from four starts each), with 320 clk_buf stops and
-  320 link drops in all, 565 blocks compared and no block lost, repeated or corrupt.
-- The project's own scan flush (20 chains), fourstate, trunk spacing and floorplan and scan checks pass on
-  run 023's final database.
+Targets of release 1.3, from run 024's sign-off in the clean clone and run 025's flow reports:
 
-Targets of release 1.3, from run 023's sign-off and the flow's reports:
-
-| target | limit | run 023 |
-|---|---|---|
-| setup slack, both modes, every corner | 0 ns at least | -0.439 ns (func, slow); met at typical and fast and in shift |
-| hold slack, both modes, every corner | 0 ns at least | 0.0054 ns (fast corner) |
-| forced_bytes_per_1000_cycles | 1000 | 1000 |
-| short_records_bytes_per_1000_cycles | 1000 | 1000 |
-| block_latency_cycles | 11 at most | 9 |
-| start cells moved | 0 | 0 |
-| cells added, removed | 6,671 and 3,421 at most | 5,201 and 2,683 |
-| nets rerouted | 18,897 at most | 36,468 (missed) |
-| flops a scan chain | 400 at most | 400 (chains 7 to 15) |
-| static IR drop | 3% per rail | 1.334 mV (0.111%) |
+| target | limit | run 024 (sign-off) | run 025 (flow) |
+|---|---|---|---|
+| setup slack, both modes, every corner | 0 ns at least | -0.431 ns (func, slow) | -0.127 ns (func, slow) |
+| hold slack, both modes, every corner | 0 ns at least | -0.0016 ns (shift, fast) | 0.014 ns (shift, fast) |
+| forced_bytes_per_1000_cycles | 1000 | 1000 | 1000 (eco-bench) |
+| short_records_bytes_per_1000_cycles | 1000 | 1000 | 1000 (eco-bench) |
+| block_latency_cycles | 11 at most | 9 | 9 (eco-bench) |
+| start cells moved | 0 | 0 | 0 (apply step) |
+| cells added, removed | 6,671 and 3,421 at most (run 024), 7,079 and 3,419 (run 025) | within | 5,577 and 2,691 at the apply step |
+| nets rerouted | 18,897 (run 024), 19,828 (run 025) at most | 36,468, missed | every signal net, missed |
+| clk_core skew, slow (check_clocks) | 0.5 ns at most | 0.392 ns | 0.390 ns |
+| flops a scan chain | 400 at most | 400 | 400 |
 
 Open:
 
-- Setup misses by 0.439 ns in func at the slow corner on 73 endpoints (run 023), on paths from
-  ``s1_size_first`` of the Scheme 1 encoder through the new entry-write logic into the queue, and from the
-  queue's head into ``current``. The new cells lie 121 um from their targets on average and up to 443 um,
-  around the locked layout. The eco_final setup round is left out, since its route stopped (DRT-0105)
-  after a fill cell that failed the region check was removed; signoff/pending.
-- nets_rerouted misses its bound (specification, section Functional ECO of release 1.3): the detailed
-  router did not converge with only the changed nets rerouted (run 022), so every signal net is routed
-  again; signoff/pending.
-- Antenna: the antenna rounds moved six diodes to fill after their nets were routed, which left the nets
-  open (a first sign-off on the database before the mend failed routing, lvs, parasitics and antenna on
-  them); a mend session now routes those nets again (run 023), after which sign-off's routing, lvs and
-  parasitics pass, but net15384 breaks the Metal2 antenna rule (ratio 218.25 against 200); signoff/pending.
-  The mend was not repeated in a second folder.
-- `make model-readback` fails on the ECO's views at the slow corner: rst_host_n setup differs from the
-  netlist with its SPEF by 41.5 ps (run 023; run 022: 40.7 ps), beyond the 40 ps listed for it in release
-  1.2, as the ECO reroutes that net. It stops there, so the typical and fast corners were not compared.
-- check_clocks fails on the ECO layout: clk_core skew at the slow corner is 0.924 ns against 0.5 ns, with
-  insertion from 0.569 ns (``u_core_back.guard.queue[662]``, a new flop on a new leaf buffer) to 1.493 ns
-  (run 023; run 022: 0.410 ns). The new leaf buffers hang on the nearest leaf's parent that has a free load,
-  and nothing balances their insertion. At the fast corner skew is 0.400 ns; clk_ctl, clk_host and clk_buf
-  pass at both corners. Sign-off's clocks check passes.
-- The regression's 8 stops runs on the ECO's final netlist are the four starts of the stops run and of the
-  forced force_stops run. The second-seed stops run stands in the extra bench, which gatesim does not
-  simulate, so the ECO's final netlist has 4 runs of the stops test itself against release 1.2's 8.
-- Not run: one ECO build from an empty folder with the final scripts without stops (the repeat was shown
-  on the resumed builds), `--release`, and `make signoff` as a whole from a clean clone.
-- remove_rebuffer_strings names cells by the prefix ``rebuffer``, which two start cells of the frozen
-  layout also carry; remove_buffers refused them (RSZ-0097, dont_touch), and the frozen check passes, but
-  the list should hold only the ECO's own cells.
+- Setup: run 024 misses by 0.431 ns on the queue head's select into ``current``; run 025 holds the head
+  entry in a register and its flow report misses by 0.127 ns on the byte fan-out from the unpacker to the
+  match window, through a weak fan-out buffer that the ECO's repair put on a start net; the new paths
+  miss by 0.019 ns. The last setup round, eco_final, could not be completed in run 025: its antenna round
+  could not legalize a diode inside an exclusive region, and the sessions after that failure stopped
+  (read_db crashed on the database twice, then the diode's placement failed); it is left out of the
+  default rounds. signoff/pending.
+- Run 025's final database has one open clock net, ``clknet_leaf_91_clk_core_regs``: the eco_shift hold
+  round gave a start flop (``u_ctl_regs.expanded[5]``) a delay cell and routed every net of that flop
+  again, its clock net included, which the incremental route left without wires; a mend session did not
+  route it either. The project's floorplan and scan check fails on it, and sign-off's routing checks
+  are expected to.
+- nets_rerouted misses its bound: the detailed router did not converge with only the changed nets
+  rerouted (run 022), so every signal net is routed again; signoff/pending.
+- Run 025 was built through six stops and resumes with the scripts of commits 082147b to 5123cd8;
+  the final scripts have not rebuilt it from an empty folder, so its repeat is not shown (run 024's is).
+- Hand-off views (`make handoff`), `make model-readback` and the regression on the ECO netlist were not
+  run on runs 024 or 025; the last ones are run 023's (model-readback failed there on rst_host_n, 41.5 ps
+  against the 40 ps listed).
+- `--release` was not run, since the ECO is not signed off.
 - The registers run of the patched bench writes 0xFFFFFFFD to CTRL where the frozen run wrote all ones,
-  since all ones now sets FORCE_SCHEME2 and forces the run's records. The write of all ones and its read of
-  3 moved to force_switch. Every other existing run is unchanged.
-- Sign-off allows twelve runs per bench, so the patched design's bench lists the seven first-seed runs of
-  release 1.2 and the five new runs, and the five second-seed runs stand in an extra bench. An extra bench
-  counts for coverage and mutants, where every run must pass, but not for the bench check or at a
-  release.
+  since all ones now sets FORCE_SCHEME2; the write of all ones and its read of 3 moved to force_switch.
+- Sign-off allows twelve runs per bench, so the five second-seed runs stand in an extra bench, which
+  counts for coverage and mutants but not for the bench check or at a release; gatesim does not simulate
+  it, so the ECO's final netlist has 4 runs of the stops test itself against release 1.2's 8.
 
 `make ci`, the test command, passes through `.ci/run` from a fresh clone of commit 0e72878 with an empty HOME
 and an empty environment but PATH (9 of 9 steps, 10 minutes 47 seconds at 8 threads), with the ECO's function
