@@ -235,3 +235,12 @@ beside this table.
      - 0
      - 
      - forced Scheme 2 ECO with new flops at the leaf depth, clk_core skew back to 0.392 ns
+   * - 025
+     - forced Scheme 2 ECO with the queue's head entry in a register; built through six stops, eco_final not completed, one clock net left open
+     - -0.127 (flow, func, slow)
+     - -0.233 (flow)
+     - 0.014 (flow, shift, fast)
+     - 0
+     - 0
+     - 
+     - forced Scheme 2 ECO with the head entry register, setup -0.127 ns by the flow, one open clock net
