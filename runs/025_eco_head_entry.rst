@@ -93,3 +93,36 @@ trunk_spacing passes; check_floorplan failed on the unwired clock net above (67 
 .. image:: 025_eco_cells.png
 
 The picture shows the ECO's cells (red) over the layout, with the match window region in blue.
+
+Sign-off
+--------
+
+``signoff run signoff/peahen_cmp-force_scheme2.toml -j 8 --record`` on that database (started 08:47 UTC).
+What it reported by 09:08, with drc still running:
+
+::
+
+   FAIL  antenna     ctrl_enable on Metal3 at u_in_fifo.u_enable_sync.first_stage$_DFF_PN0_/D
+                     (ratio 1100.22, at most 200.00)
+   FAIL  frozen      1 frozen.except names that match no change: ANTENNA_54
+   FAIL  parasitics  clknet_leaf_91_clk_core_regs has no parasitics (slow, typical, fast)
+   OPEN  slack       setup/func/slow_1p08V_125C: -0.1267 ns, u_unpacker.lane[0]$_DFFE_PN0P_/Q to
+                     u_match_window.g_slice[3].slice_compare[22]$_DFF_P_/D; 5 of 14739 endpoints miss,
+                     by 0.2328 ns in all
+   FAIL  routing     opens: clknet_leaf_91_clk_core_regs
+   FAIL  lvs         opens: clknet_leaf_91_clk_core_regs is in 9 pieces
+
+Hold is met at every corner and mode. lock, design, size, structure, placement, equiv, crossings, grid,
+bench (17 of 17), electrical, corners, macros, coverage, clocks, constrained, sdc, exceptions, power, ir,
+gatesim (24 of 24), rtl and mutants pass. The verdict is therefore SIGNOFF FAIL. Not examined in this
+session: why the frozen check finds ANTENNA_54 unchanged although the apply step removed it, and where
+ctrl_enable's long Metal3 wire came from (the flow's check after the mend session lists the same net).
+
+Not done
+--------
+
+- eco_final and the hold rounds after it (their antenna round failed, see above).
+- The open clock net is not routed; the hold rounds still reroute a start flop's clock net.
+- No build of the final scripts from an empty folder, so no repeat of this database.
+- Hand-off views, model-readback and the regression on this netlist; ``--release``.
+

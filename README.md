@@ -66,7 +66,7 @@ database after one mend session, see below), shown in runs/025_eco_cells.png. Ag
 new flops only from register-tree leaves at the trees' leaf depth (clk_core skew back to 0.390 ns), routes
 again the nets of diodes that an antenna round moves, reads hold into start flops whose clock leaf took
 new loads, and holds the queue's head entry in a register of its own (specification, sections Entry queue
-and Functional ECO of release 1.3). Its final database has one open clock net (below), and its sign-off (`signoff run signoff/peahen_cmp-force_scheme2.toml --record`) is in runs/025_eco_head_entry.rst. Release 1.3 is not signed off.
+and Functional ECO of release 1.3). Its final database has one open clock net (below), and its sign-off (`signoff run signoff/peahen_cmp-force_scheme2.toml --record`) fails: routing, lvs and parasitics on that net, antenna on ctrl_enable (ratio 1,100 on Metal3), frozen on one except entry (ANTENNA_54) that matches no change, and setup open at -0.127 ns; hold and the function checks pass (runs/025_eco_head_entry.rst). Release 1.3 is not signed off.
 
 `make signoff` from a clean clone of commit c7b4a2c (run 024's scripts), with an empty build/ and HOME and
 an environment of PATH, HOME, TMPDIR and the tool paths only, ran as a whole for the first time: it built
