@@ -98,7 +98,9 @@ Sign-off
 --------
 
 ``signoff run signoff/peahen_cmp-force_scheme2.toml -j 8 --record`` on that database (started 08:47 UTC).
-What it reported by 09:08, with drc still running:
+It ended in ``SIGNOFF FAIL peahen_cmp-force_scheme2 (not signed off): 23 passed; failed: frozen, routing,
+antenna, lvs, parasitics; open: slack, goals; not applicable: rebuilt, levels, faults, record``; drc
+passed (1,852 s), goals missed only nets_rerouted, and the record wrote 20 figures to runs/signoff.csv:
 
 ::
 
@@ -114,7 +116,7 @@ What it reported by 09:08, with drc still running:
 
 Hold is met at every corner and mode. lock, design, size, structure, placement, equiv, crossings, grid,
 bench (17 of 17), electrical, corners, macros, coverage, clocks, constrained, sdc, exceptions, power, ir,
-gatesim (24 of 24), rtl and mutants pass. The verdict is therefore SIGNOFF FAIL. Not examined in this
+gatesim (24 of 24), rtl, mutants and drc pass. Not examined in this
 session: why the frozen check finds ANTENNA_54 unchanged although the apply step removed it, and where
 ctrl_enable's long Metal3 wire came from (the flow's check after the mend session lists the same net).
 
