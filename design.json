@@ -70,16 +70,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stops",
-      "+test=stops +seed=2",
       "+test=core_reset",
-      "+test=core_reset +seed=2",
       "+test=host_reset",
-      "+test=host_reset +seed=2",
       "+test=buf_reset",
-      "+test=buf_reset +seed=2",
       "+test=registers",
-      "+test=registers +seed=2",
-      "+test=format"
+      "+test=format",
+      "+test=force_switch",
+      "+test=force_resets",
+      "+test=force_stops",
+      "+test=force_workload",
+      "+test=short_records"
     ]
   },
   "spec": "doc/specification.rst",

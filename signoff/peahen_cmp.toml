@@ -10,6 +10,27 @@ synth = "build/flow/synth.v"
 odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
+# the second seeds of the reset, stop and register runs, beside the twelve runs of the design's bench
+[[extra_bench]]
+top = "peahen_cmp_tb"
+files = ["tb/peahen_cmp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stops +seed=2", "+test=core_reset +seed=2", "+test=host_reset +seed=2", "+test=buf_reset +seed=2", "+test=registers +seed=2"]
+
+# forced workload and short records behind full blocks keep one byte per core cycle
+[[goal]]
+figure = "bench_forced_bytes_per_1000_cycles"
+min = 1000
+
+[[goal]]
+figure = "bench_short_records_bytes_per_1000_cycles"
+min = 1000
+
+# every run's worst block latency, forced blocks included
+[[goal]]
+figure = "bench_max_block_latency_cycles"
+max = 11
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

@@ -40,11 +40,16 @@ ENABLE_OFF = 14
 SATURATE = 15
 SLOW = 16
 DROP_HELD = 17
+BUF_MID = 18
+LINK_IDLE = 19
+CORE_IDLE_FORCED = 20
+SWITCH_HELD = 21
 
 # record flags
 SEG_START = 0x01
 KEEP_ERROR = 0x02
 LAST_SCHEME2 = 0x04
+FORCED = 0x08
 
 VOCABULARY = (
     "the tape drive writes each record in blocks of compressed data while the host keeps "
@@ -55,11 +60,12 @@ VOCABULARY = (
 
 
 class Record:
-    def __init__(self, data, action=NONE, param=0, keeps=None):
+    def __init__(self, data, action=NONE, param=0, keeps=None, forced=False):
         self.data = bytes(data)
         self.action = action
         self.param = param
         self.keeps = dict(keeps or {})
+        self.forced = forced
         if not self.data:
             raise ValueError("empty record")
         beats = (len(self.data) + 3) // 4
@@ -143,7 +149,11 @@ def encode(segments):
     words = []
     for segment in segments:
         datas = [record.data for record in segment]
-        blocks = sldc.encode_blocks(datas, window_depth=WINDOW_DEPTH)
+        plan = [record.forced for record in segment]
+        if any(plan):
+            blocks = sldc.encode_blocks(datas, window_depth=WINDOW_DEPTH, forced=plan)
+        else:
+            blocks = sldc.encode_blocks(datas, window_depth=WINDOW_DEPTH)
         per_record = sldc.blocks_to_words(blocks, len(datas))
         expect = [[] for _ in segment]
         pending = ""
@@ -169,6 +179,8 @@ def encode(segments):
                 flags |= KEEP_ERROR
             if own[-1].scheme == 2:
                 flags |= LAST_SCHEME2
+            if record.forced:
+                flags |= FORCED
             table.append(dict(action=record.action, param=record.param, flags=flags,
                               blocks=len(own), expanded=sum(block.scheme == 2 for block in own),
                               words=len(expect[index]), bytes=len(record.data),
@@ -183,8 +195,133 @@ def encode(segments):
     return table, beats, words
 
 
-def write_run(name, segments):
+def record_forms(segment):
+    """Each record's words for every scheme that can be in force at its start and either setting of the bit.
+
+    Returns one dict per record, keyed by (start, forced), where start is None after a history reset.
+    """
+    datas = [record.data for record in segment]
+    history = b"".join(datas)
+    occurrences = {value: [] for value in range(256)}
+    for position, byte in enumerate(history):
+        occurrences[byte].append(position)
+
+    result = []
+    starts = [None]
+    base = 0
+    for data in datas:
+        pairs = []
+        for offset in range(0, len(data), sldc.BLOCK_BYTES):
+            start = base + offset
+            end = base + min(offset + sldc.BLOCK_BYTES, len(data))
+            pairs.append((sldc.scheme1_bits(history, occurrences, start, end, WINDOW_DEPTH),
+                          sldc.scheme2_bits(history[start:end])))
+        forms = {}
+        for start in starts:
+            for forced in (False, True):
+                in_force = start
+                pending = ""
+                sent = 0
+                words = []
+                for number, (form1, form2) in enumerate(pairs):
+                    scheme = 2 if forced else sldc.choose_scheme(len(form1), len(form2), in_force)
+                    if in_force is None:
+                        control = f"Reset {scheme}"
+                    elif scheme != in_force:
+                        control = f"Scheme {scheme}"
+                    else:
+                        control = None
+                    in_force = scheme
+                    bits = sldc.control_symbol(control) if control else ""
+                    bits += form1 if scheme == 1 else form2
+                    record_end = number == len(pairs) - 1
+                    if record_end:
+                        bits += sldc.control_symbol("End of Record")
+                        bits += "0" * (-(sent + len(bits)) % 32)
+                    sent += len(bits)
+                    pending += bits
+                    whole = len(pending) - len(pending) % 32
+                    cuts = [pending[i:i + 32] for i in range(0, whole, 32)]
+                    pending = pending[whole:]
+                    for index, cut in enumerate(cuts):
+                        final = index == len(cuts) - 1
+                        words.append((int(cut, 2), final, final and record_end, scheme == 2))
+                assert not pending
+                blocks = len(pairs)
+                expanded = sum(word[1] and word[3] for word in words)
+                forms[(start, forced)] = dict(words=words, blocks=blocks, expanded=expanded, end=in_force)
+        result.append(forms)
+        starts = sorted({form["end"] for form in forms.values()})
+        base += len(data)
+    return result
+
+
+def follow(forms, plan):
+    """Words of each record along one choice of settings."""
+    start = None
+    path = []
+    for form, forced in zip(forms, plan):
+        chosen = form[(start, forced)]
+        path.append(chosen["words"])
+        start = chosen["end"]
+    return path
+
+
+def write_forms(name, segments, table, words):
+    """Alternative forms of each record behind the planned ones, for a bench that follows the bit."""
+    extra = []
+    lines = []
+    number = 0
+    for segment in segments:
+        forms = record_forms(segment)
+        datas = [record.data for record in segment]
+        plan = [record.forced for record in segment]
+
+        # the forms must agree with the model along the planned choice and along both uniform ones
+        for choice in (plan, [False] * len(segment), [True] * len(segment)):
+            if any(choice):
+                model_words = sldc.encode_segment(datas, window_depth=WINDOW_DEPTH, forced=choice)
+            else:
+                model_words = sldc.encode_segment(datas, window_depth=WINDOW_DEPTH)
+            assert [[word[:3] for word in record] for record in follow(forms, choice)] == model_words, \
+                f"{name}: record forms differ from the model"
+
+        for index, form in enumerate(forms):
+            entry = table[number + index]
+            planned = words[entry["word_off"]:entry["word_off"] + entry["words"]]
+            known = {tuple(planned): entry["word_off"]}
+            for start in (None, 1, 2):
+                for forced in (False, True):
+                    chosen = form.get((start, forced))
+                    if chosen is None:
+                        lines.append(0)
+                        continue
+                    key = tuple(chosen["words"])
+                    if key not in known:
+                        known[key] = len(words) + len(extra)
+                        extra.extend(chosen["words"])
+                    value = 1 << 73 | int(chosen["end"] == 2) << 72 | chosen["expanded"] << 56
+                    value |= chosen["blocks"] << 40 | len(key) << 24 | known[key]
+                    lines.append(value)
+        number += len(segment)
+    assert len(words) + len(extra) < 1 << 24
+    path = os.path.join(CASES, name)
+
+    # one line per record and start (after a history reset, Scheme 1, Scheme 2) and setting (clear, set):
+    # valid, ends in Scheme 2, blocks in Scheme 2, blocks, words, first word
+    with open(path + "_forms.hex", "w") as out:
+        out.write(HEADER + "\n")
+        out.write(f"{len(words) + len(extra):020x}\n")
+        for value in lines:
+            out.write(f"{value:020x}\n")
+    return extra
+
+
+def write_run(name, segments, forms=False):
     table, beats, words = encode(segments)
+    planned = len(words)
+    if forms:
+        words = words + write_forms(name, segments, table, words)
     for field, width in (("beat_off", 20), ("word_off", 20), ("bytes", 16), ("words", 16),
                          ("blocks", 16), ("expanded", 16)):
         largest = max(entry[field] for entry in table)
@@ -195,7 +332,7 @@ def write_run(name, segments):
     # blocks, blocks in Scheme 2, words, bytes, first beat, first word
     with open(path + "_records.hex", "w") as out:
         out.write(HEADER + "\n")
-        out.write(f"{len(table):08x}{len(beats):08x}{len(words):08x}{len(segments):08x}\n")
+        out.write(f"{len(table):08x}{len(beats):08x}{planned:08x}{len(segments):08x}\n")
         for entry in table:
             value = entry["action"] << 120 | entry["param"] << 112 | entry["flags"] << 104
             value |= entry["blocks"] << 88 | entry["expanded"] << 72 | entry["words"] << 56
@@ -432,16 +569,114 @@ def format_cases(rng):
     return segments
 
 
+# runs of CTRL.FORCE_SCHEME2, whose records the bench checks against every form that the bit allows
+
+def compressible(rng, length):
+    return rng.choice((text_bytes, run_bytes))(rng, length)
+
+
+def force_switch(rng):
+    records = []
+    for number, length in enumerate((300, 40, 1100, 700, 200, 513, 64, 1500, 90, 16)):
+        records.append(Record(compressible(rng, length), GAP, forced=number % 2 == 0))
+    for _ in range(150):
+        records.append(Record(mixed_bytes(rng, rng.randrange(16, 600))))
+
+    # short records behind a stopped clk_buf, enough to fill the output FIFO and then the input FIFO
+    for _ in range(3):
+        records.append(Record(text_bytes(rng, rng.randrange(16, 48)), SWITCH_HELD))
+        for _ in range(120):
+            records.append(Record(compressible(rng, rng.randrange(16, 48))))
+    for length in (300, 40, 700):
+        records.append(Record(text_bytes(rng, length)))
+    return [records]
+
+
+def force_resets(rng):
+    return [
+        [Record(text_bytes(rng, 300), forced=True), Record(mixed_bytes(rng, 3000), CORE_MID, forced=True)],
+        [Record(text_bytes(rng, 200)), Record(text_bytes(rng, 300)), Record(text_bytes(rng, 400), forced=True),
+         Record(text_bytes(rng, 900), DROP_MID, forced=True)],
+        [Record(text_bytes(rng, 300), forced=True), Record(text_bytes(rng, 200), PULSE_AFTER, forced=True)],
+        [Record(text_bytes(rng, 250), forced=True), Record(run_bytes(rng, 150), LINK_IDLE, forced=True)],
+        [Record(text_bytes(rng, 300), forced=True), Record(mixed_bytes(rng, 3000), BUF_MID, forced=True),
+         Record(text_bytes(rng, 200), CORE_IDLE_FORCED, forced=True)],
+        [Record(text_bytes(rng, 300), forced=True), Record(text_bytes(rng, 200)), Record(run_bytes(rng, 100))],
+    ]
+
+
+def force_stops(rng):
+    segments = []
+    for _ in range(40):
+        segment = []
+        for _ in range(rng.randrange(1, 3)):
+            if rng.random() < 0.12:
+                segment.append(Record(random_bytes(rng, 528)))
+            else:
+                segment.append(Record(mixed_bytes(rng, rng.randrange(16, 420))))
+        segment.append(Record(mixed_bytes(rng, rng.randrange(16, 420)), DROP))
+        segments.append(segment)
+    segments.append([Record(mixed_bytes(rng, length)) for length in (300, 528, 77, 1030)])
+    return segments
+
+
+def force_workload(rng):
+    gapped = [Record(bytes([0xFF]) * 512, GAP), Record(bytes(512), GAP), Record(bytes([0xFF]) * 600, GAP)]
+    gapped.append(Record(text_bytes(rng, 200) + b"ABCD" + text_bytes(rng, 60), GAP))
+    gapped.append(Record(b"ABCD", GAP))
+    for length in (16, 17, 18, 19, 20, 31, 64, 100, 512, 513, 700, 1024, 1027):
+        gapped.append(Record(mixed_bytes(rng, length), GAP))
+    gapped.append(Record(bytes([0xFF]) * 1024, GAP))
+    gapped.append(Record(bytes(1536), GAP))
+
+    sustained = []
+    for number in range(180):
+        kind = number % 3
+        if kind == 0:
+            data = bytes([0xFF]) * 512
+        elif kind == 1:
+            data = bytes(512)
+        else:
+            data = mixed_bytes(rng, rng.randrange(16, 1100))
+        sustained.append(Record(data, SATURATE))
+    records = gapped + sustained
+    for record in records:
+        record.forced = True
+    return [records]
+
+
+def short_records(rng):
+    records = []
+    for number in range(96):
+        forced = number % 4 in (1, 2)
+        length = 1024 if number % 7 == 3 else 512
+        if forced:
+            data = compressible(rng, length)
+        else:
+            data = random_bytes(rng, length)
+        records.append(Record(data, SATURATE, forced=forced))
+        for _ in range(rng.randrange(6, 15)):
+            records.append(Record(mixed_bytes(rng, rng.randrange(16, 43)), SATURATE, forced=forced))
+    return [records]
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     runs = (("workload", workload, 101), ("stops", stops, 102), ("core_reset", core_reset, 103),
             ("host_reset", host_reset, 104), ("buf_reset", buf_reset, 105),
             ("registers", registers, 106), ("format", format_cases, 107))
+    forced_runs = (("force_switch", force_switch, 108), ("force_resets", force_resets, 109),
+                   ("force_stops", force_stops, 110), ("force_workload", force_workload, 111),
+                   ("short_records", short_records, 112))
     only = set(sys.argv[1:])
     for name, build, seed in runs:
         if only and name not in only:
             continue
         write_run(name, build(random.Random(seed)))
+    for name, build, seed in forced_runs:
+        if only and name not in only:
+            continue
+        write_run(name, build(random.Random(seed)), forms=True)
 
 
 if __name__ == "__main__":
