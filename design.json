@@ -46,6 +46,11 @@
   },
   "more_resets": [
     {
+      "port": "rst_power_n",
+      "active": "low",
+      "sync": false
+    },
+    {
       "port": "rst_host_n",
       "active": "low",
       "sync": false

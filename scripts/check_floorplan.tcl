@@ -22,7 +22,7 @@ set strap_pitch_target 75.6
 set port_edges {
     clk_host west rst_host_n west s_axis_* west
     clk_buf east rst_buf_n east m_axis_* east buf_stop_* east
-    clk_core north rst_core_n north s_axil_* north irq_* north ctl_phase north
+    clk_core north rst_core_n north rst_power_n north s_axil_* north irq_* north ctl_phase north
     test_mode south scan_en south scan_in* south scan_out* south
 }
 set chain_clocks {

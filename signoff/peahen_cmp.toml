@@ -153,19 +153,13 @@ reason = "side array of the output words, written on clk_core and read on clk_bu
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_host_n", "rst_buf_n"]
+from = ["rst_core_n", "rst_power_n", "rst_host_n", "rst_buf_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through its own synchronizer in every domain that it reaches; the commit and advance gates sample the host and buffer resets through plain synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_rst_buf_sync.second_stage"]
-modes = ["func"]
-reason = "the buffer reset, released on clk_buf, joins the core and drop resets into the register file's power-up reset, which is released through its own synchronizer on clk_ctl"
+reason = "each reset asserts asynchronously and is released through its own synchronizer in every domain that it reaches; the commit and advance gates sample the host and buffer resets, and the stream and register ports the core reset, through plain synchronizers"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_host_n", "rst_buf_n"]
+from = ["rst_core_n", "rst_power_n", "rst_host_n", "rst_buf_n"]
 modes = ["shift"]
 reason = "while shifting, scan_en holds every internal reset released, and in test mode each reset port drives its domain directly, past its synchronizer"
 

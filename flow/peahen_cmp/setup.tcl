@@ -50,7 +50,7 @@ set window_clearance 25.0
 # pins by edge, each a list of port patterns
 set pins_west {clk_host rst_host_n s_axis_*}
 set pins_east {clk_buf rst_buf_n m_axis_* buf_stop_*}
-set pins_north {rst_core_n s_axil_* irq_* ctl_phase}
+set pins_north {rst_core_n rst_power_n s_axil_* irq_* ctl_phase}
 set pins_south {test_mode scan_en scan_in* scan_out*}
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3

@@ -4,6 +4,7 @@ module fourstate_tb;
   reg clk_host = 1'b0;
   reg clk_buf = 1'b0;
   reg rst_core_n = 1'b0;
+  reg rst_power_n = 1'b0;
   reg rst_host_n = 1'b0;
   reg rst_buf_n = 1'b0;
   reg checking = 1'b0;
@@ -34,7 +35,7 @@ module fourstate_tb;
   always #5.0 clk_buf = ~clk_buf;
 
   peahen_cmp dut (
-    .clk_core(clk_core), .rst_core_n(rst_core_n),
+    .clk_core(clk_core), .rst_core_n(rst_core_n), .rst_power_n(rst_power_n),
     .clk_host(clk_host), .rst_host_n(rst_host_n),
     .s_axis_tdata(32'd0), .s_axis_tkeep(4'd0), .s_axis_tlast(1'b0), .s_axis_tvalid(1'b0),
     .s_axis_tready(s_axis_tready),
@@ -73,6 +74,7 @@ module fourstate_tb;
     checking = 1'b1;
     repeat (20) @(posedge clk_core);
     rst_core_n = 1'b1;
+    rst_power_n = 1'b1;
     rst_host_n = 1'b1;
     rst_buf_n = 1'b1;
     repeat (400) @(posedge clk_core);

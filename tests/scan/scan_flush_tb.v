@@ -22,7 +22,7 @@ module scan_flush_tb;
   always #20 clock = ~clock;
 
   peahen_cmp dut (
-    .clk_core(clock), .rst_core_n(1'b1),
+    .clk_core(clock), .rst_core_n(1'b1), .rst_power_n(1'b1),
     .clk_host(clock), .rst_host_n(1'b1),
     .s_axis_tdata(32'd0), .s_axis_tkeep(4'd0), .s_axis_tlast(1'b0), .s_axis_tvalid(1'b0),
     .s_axis_tready(),
