@@ -129,17 +129,10 @@ check-floorplan: place
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: eco-bench ci bench model model-test fourstate scan-flush early signoff handoff
+.PHONY: ci bench model model-test fourstate scan-flush early signoff handoff
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function
-
-ECO_SIGNOFF_CONFIG := signoff/$(BLOCK)-force_scheme2.toml
-
-# the same checks on the ECO's patched copy, whose bench adds the forced and short-record runs
-eco-bench: eco-copy
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-		--out build/signoff-eco-function
 
 model-test:
 	python3 -m unittest model.test_sldc
@@ -155,11 +148,6 @@ early: place
 
 include formal/model.mk
 
-# functional ECO of release 1.3 on the release 1.2 layout: patched copy, its synthesis, the change list
-# and the layout ECO
-include eco/force_scheme2/layout.mk
-include eco/force_scheme2/eco.mk
-
 ci:
 	scripts/ci.sh
 
@@ -174,21 +162,10 @@ HANDOFF_ENV := $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_COMMIT=$(HANDOFF_C
 
 REGRESSION_DESIGN ?= design.json
 
-.PHONY: handoff-views handoff-frozen
+.PHONY: handoff-views
 
-# release 1.3: the views of the ECO layout, with its own sign-off folder and bench
-# Its abstract lists the pins in release 1.2's order, which the ECO's database, read back from a DEF,
-# does not keep.
-handoff: eco-layout-gds
-	PIN_ORDER_ODB=$(ECO_START) PIN_ORDER_OUT=build/force_scheme2/layout/start_pin_order.txt \
-		$(OPENROAD) flow/handoff_pin_order.tcl
-	$(MAKE) handoff-views FLOW_DIR=build/force_scheme2/layout SIGNOFF_DIR=build/signoff/$(BLOCK)-force_scheme2 \
-		REGRESSION_DESIGN=designs/$(BLOCK)-force_scheme2.json \
-		HANDOFF_PIN_ORDER=build/force_scheme2/layout/start_pin_order.txt
-
-# release 1.2, the frozen base, in a folder of its own
-handoff-frozen: gds
-	$(MAKE) handoff-views HANDOFF_DIR=build/handoff-release-1.2
+handoff: gds
+	$(MAKE) handoff-views
 
 # the views of the database already in FLOW_DIR, without rebuilding it
 handoff-views:
@@ -240,22 +217,5 @@ signoff: gds
 		scripts/fourstate.sh $(FLOW_DIR)/final.v || status=1; \
 		python3 scripts/trunk_spacing.py $(FLOW_DIR)/final.def || status=1; \
 		FLOORPLAN_ODB=$(FLOW_DIR)/floorplan.odb PLACED_ODB=$(FLOW_DIR)/place.odb ROUTED_ODB=$(FLOW_DIR)/final.odb \
-			FLOW_SETUP=flow/$(BLOCK)/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-		$(MAKE) eco-signoff || status=1; \
-		exit $$status
-
-# the ECO on the frozen database, its sign-off and the project's own checks on the ECO layout
-ECO_LAYOUT := build/force_scheme2/layout
-.PHONY: eco-signoff
-eco-signoff:
-	$(MAKE) eco-changes; \
-		status=$$?; \
-		[ $$status -eq 0 ] && { $(MAKE) eco-layout-gds || status=1; }; \
-		signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(BLOCK)-force_scheme2 || status=1; \
-		scripts/scan_flush.sh $(ECO_LAYOUT)/final.v || status=1; \
-		CHECK_CLOCKS_OUT=$(ECO_LAYOUT)/check_clocks scripts/check_clocks.sh $(ECO_LAYOUT)/final.odb || status=1; \
-		scripts/fourstate.sh $(ECO_LAYOUT)/final.v || status=1; \
-		python3 scripts/trunk_spacing.py $(ECO_LAYOUT)/final.def || status=1; \
-		FLOORPLAN_ODB=$(FLOW_DIR)/floorplan.odb PLACED_ODB=$(ECO_LAYOUT)/final.odb ROUTED_ODB=$(ECO_LAYOUT)/final.odb \
 			FLOW_SETUP=flow/$(BLOCK)/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 		exit $$status

@@ -24,7 +24,6 @@ step() {
 
 step lock signoff lock
 step function make bench
-step eco-function make eco-bench
 step model-test make model-test
 step fourstate make fourstate
 step place make place
