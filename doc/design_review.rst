@@ -277,6 +277,61 @@ Both rings take every block and are released together, so the ring occupancy doe
        register.
      - bench (all runs compare every block with the model), coverage and mutants on the patched RTL, and
        sign-off slack on the ECO layout (run 025)
+   * - 29
+     - rst_buf_n asserted within two clk_buf edges of a core reset's release, or pulsed while clk_buf is
+       stopped after a core reset, cleared m_axis_tvalid and buf_stop_ack at once, because the
+       "both asserted" clear was formed from the two clk_buf synchronizers' outputs, which stay asserted
+       after their ports release. The presented word was lost and no abort word followed (found on
+       release 1.3's RTL, not by the review, which the crossing model also missed since it never let the
+       two resets meet).
+     - serious
+     - Only rst_power_n clears the east port registers at once. rst_buf_n acts through the output gate
+       whether or not rst_core_n is asserted.
+     - buf_reset and the crossing model
+   * - 30
+     - After a core reset the presented word lives only in the output register. When rst_buf_n then closed
+       the gate, the word was withdrawn and never presented again, so a record lost its last word or its
+       first.
+     - serious
+     - A withdrawn word that the FIFO no longer holds is held in the output register and presented again
+       when the gate opens, then the abort word if the record is still open.
+     - buf_reset and the crossing model
+   * - 31
+     - The AXI4-Lite outstanding flags were cleared whenever the three resets' synchronizers were asserted
+       together, which an unsampled rst_buf_n pulse during a stop, or a meeting of the domain resets in
+       operation, also gives. The accesses were never answered.
+     - serious
+     - A power-up reset port, rst_power_n, is the only reset that clears the flags, the divider and the
+       east side's record state. A port change, so a new layout.
+     - core_reset, registers and the crossing model
+   * - 32
+     - A core reset cleared s_axis_tready asynchronously through the clk_host synchronizer, between
+       clk_host edges. The host, which samples the pin through its budget, counted a beat that the
+       inside-record flag did not.
+     - serious
+     - The core reset reaches the host side through a live flag and is applied on clk_host edges, so
+       s_axis_tready changes only on them.
+     - host_reset, with the host sampling s_axis_tready 2.5 ns before its edge
+   * - 33
+     - A core reset cleared the registers that feed the east port registers asynchronously, each at its
+       own reset-tree delay, so a port register could capture a mix of cleared and live inputs.
+     - serious
+     - The core reset reaches the east side through a live flag and is applied on clk_buf edges.
+     - buf_reset, with the reset falling just before and just after a clk_buf edge
+   * - 34
+     - rst_host_n cleared the inside-record flag one gate ahead of s_axis_tready, so an edge between the
+       two clears stepped the record-start count and a drop gave two abort words.
+     - minor
+     - The flag is cleared on an edge while the pointer gate is closed.
+     - host_reset
+   * - 35
+     - A core reset cleared the AXI4-Lite ready and response outputs asynchronously, with clk_ctl held.
+       An interconnect that sampled them through its 6.5 ns path completed a handshake that the block
+       did not count.
+     - serious
+     - clk_ctl runs through a core reset, and the reset reaches the AXI4-Lite side through a live flag
+       and is applied on clk_ctl edges, so the outputs and the outstanding flags change only on them.
+     - registers, with the interconnect sampling through its budget
 
 Figures recomputed and found to hold
 ------------------------------------

@@ -137,7 +137,7 @@ route that exceeds them must be buffered by the chip.
    * - clk_core, clk_host, clk_buf
      - sg13g2_buf_8
      - 10 fF
-   * - rst_core_n, rst_host_n, rst_buf_n
+   * - rst_core_n, rst_power_n, rst_host_n, rst_buf_n
      - sg13g2_buf_4
      - 10 fF
    * - west, north and south signals
@@ -156,24 +156,27 @@ The interconnect aligns its divider to it, so that its own half-rate clock rises
 clk_core cycle in which ctl_phase is high. It samples ctl_phase on clk_core and, when its divider is one
 cycle off, holds the divider for one clk_core cycle.
 
-The divider is held while the core reset is asserted, so the phase after a core reset can differ from the
-phase before it. The interconnect must therefore realign after every core reset and must not start an
-AXI4-Lite access before it has. With its clock one clk_core cycle off, every AXI4-Lite path would have
-about 0.37 ns inside the block instead of 7.65 ns, and sign-off of the block alone would not show it.
+The divider is held only while rst_power_n is asserted and runs through every core reset, so the
+interconnect aligns once after power-up and must not start an AXI4-Lite access before it has. With its
+clock one clk_core cycle off, every AXI4-Lite path would have about 0.37 ns inside the block instead of
+7.65 ns, and sign-off of the block alone would not show it.
 
 Resets
 ------
 
-rst_core_n, rst_host_n and rst_buf_n are active low, assert asynchronously and are released through
-synchronizers inside the block. The internal tree takes care of release timing, so the chip's reset nets
-need no timing of their own beyond the drivers above.
+rst_core_n, rst_power_n, rst_host_n and rst_buf_n are active low, assert asynchronously and are released
+through synchronizers inside the block. The internal tree takes care of release timing, so the chip's reset
+nets need no timing of their own beyond the drivers above.
 
-At power-up all three resets must be asserted together, while the AXI4-Lite interconnect is held in reset
-too, because that is the only time at which the block clears its outstanding AXI4-Lite flags. The resets
-may then be released in any order once the clocks run. The block starts to take host data only after each
-of these has happened:
+rst_power_n is the power-up reset. It must be asserted at power-up, while the AXI4-Lite interconnect and
+the buffer manager are held in reset too, because only rst_power_n clears the block's outstanding AXI4-Lite
+flags and the east side's record state. It may be asserted again only when the chip resets those
+neighbours with the block. rst_core_n, rst_host_n and rst_buf_n may be asserted at power-up or not, and
+asserted together in operation they act as each does alone. The resets may be released in any order once
+the clocks run. The block starts to take host data only after each of these has happened:
 
-1. rst_core_n is released and clk_core has run, which releases clk_ctl and the AXI4-Lite port.
+1. rst_power_n and rst_core_n are released and clk_core has run, which releases clk_ctl and the AXI4-Lite
+   port.
 2. clk_host and clk_buf have run after the core reset, which realigns the FIFOs and clears
    STATUS.REALIGN.
 3. rst_host_n is released and the core has reopened the host side.
@@ -188,28 +191,28 @@ Each reset alone
    * - reset
      - what the neighbours see
    * - rst_core_n
-     - Everything in flight in the block is lost, and the history restarts. The AXI4-Lite port answers
-       again two clk_ctl cycles after its reset ends, even with clk_host or clk_buf stopped, and an access
-       that was accepted and not answered before the reset is answered with SLVERR after it. The host
-       stream stays stalled until clk_host and clk_buf have both run and the FIFOs are realigned. The host
-       may then finish a record that it was sending, whose beats are taken and discarded. The buffer
-       manager receives the transfer that was presented and, if a record was open on the output, one
-       abort word. Records that were wholly inside the block leave no trace on the output, so the chip
-       must treat a core reset as the loss of every record not yet delivered.
+     - Everything in flight in the block is lost, and the history restarts. Each port takes the reset on
+       the third edge of its own clock after the assertion and works as before until then, so every
+       handshake counts alike on both sides. The AXI4-Lite port closes on that clk_ctl edge and answers
+       again at most 16 clk_core cycles after the release, even with clk_host or clk_buf stopped, and an
+       access that was accepted and not answered by that edge is answered with SLVERR after it. clk_ctl
+       and ctl_phase run on. The host stream stays stalled until clk_host and clk_buf have both run and
+       the FIFOs are realigned. The host may then finish a record that it was sending, whose beats are
+       taken and discarded. The buffer manager receives the words loaded before that clk_buf edge, the one
+       presented then and, if a record was open on the output, one abort word. Records that were wholly
+       inside the block leave no trace on the output, so the chip must treat a core reset as the loss of
+       every record not yet delivered.
    * - rst_host_n
-     - Link drop. clk_host may stop with its reset asserted. The core emits every record whose end was
-       committed, ends a cut record with an abort word and counts it, and reopens the host side after
-       that. A TLAST beat accepted fewer than three clk_host edges before the drop counts as cut. A
-       pulse shorter than a clk_core period is taken as a drop.
+     - Link drop. clk_host may stop with its reset asserted, and rst_host_n may be released before or after
+       clk_host runs again. The core emits every record whose end was committed, ends a cut record with an
+       abort word and counts it, and reopens the host side after that. A TLAST beat accepted fewer than
+       three clk_host edges before the drop counts as cut. A pulse shorter than a clk_core period is taken
+       as a drop.
    * - rst_buf_n
-     - m_axis_tvalid falls on a clk_buf edge once the reset has passed its synchronizer, and
-       buf_stop_ack is cleared. A transfer completed before that edge counts. No word is lost or
-       repeated, and the stream resumes with the first word that was not transferred.
-
-The AXI4-Lite response outputs fall as rst_core_n asserts. A response handshake that the interconnect
-completes at the clk_ctl edge at which the assertion arrives may go unseen by the block, which then
-answers the same access again with SLVERR. The chip should therefore assert rst_core_n while the
-AXI4-Lite port is idle, or hold the interconnect in reset with it.
+     - m_axis_tvalid falls on the third clk_buf edge after the assertion, and buf_stop_ack is cleared, with
+       rst_core_n asserted or not. A transfer completed before that edge counts. No word is lost or
+       repeated, and the stream resumes with the first word that was not transferred. rst_buf_n does not
+       reset the block's record state, so an abort word owed by a core reset still follows.
 
 test_mode and scan_en are held low in functional operation. In test mode each reset port drives its
 domain directly, and while scan_en is high every reset inside is held released.
@@ -225,8 +228,8 @@ on clk_buf.
    first word is already presented. It then holds m_axis_tvalid low and raises buf_stop_ack.
 3. Once it sees buf_stop_ack high, the buffer manager may stop clk_buf. The block shows the stop in
    STATUS.STOPPED and IRQ_STATUS.STOP.
-4. While clk_buf is stopped the core fills the output FIFO and stalls, the input FIFO then fills, and
-   s_axis_tready falls. The AXI4-Lite port keeps working.
+4. While clk_buf is stopped the core fills the output FIFO to within five words of full and stalls, the
+   input FIFO then fills, and s_axis_tready falls. The AXI4-Lite port keeps working.
 5. The buffer manager restarts clk_buf and then lowers buf_stop_req. buf_stop_ack falls on the first
    clk_buf edge at which buf_stop_req is low, and words flow again from the next edge.
 
@@ -577,7 +580,7 @@ The ports below have no arc, for the reason given.
    * - scan_in, scan_out
      - setup
      - timed in ``shift`` only
-   * - rst_core_n, rst_host_n, rst_buf_n
+   * - rst_core_n, rst_power_n, rst_host_n, rst_buf_n
      - hold
      - asynchronous assertion, with release through the block's synchronizers
 

@@ -28,6 +28,11 @@ Ports
      - 1
      - async
      - core reset, active low
+   * - rst_power_n
+     - in
+     - 1
+     - async
+     - power-up reset, active low
    * - clk_host
      - in
      - 1
@@ -231,11 +236,11 @@ Clocks
      - port, asynchronous
 
 clk_ctl rises on a rising edge of clk_core. ctl_phase is a clk_core register output that is high in the
-clk_core cycle that ends with a rising edge of clk_ctl and low in the other. While the core reset is
-asserted the divider is held, clk_ctl stays low and ctl_phase is low. After the core reset is released,
-clk_ctl toggles on every rising edge of clk_core, so its phase after a core reset can differ from its phase
-before. The interconnect that divides clk_core for itself aligns to ctl_phase, and no other fact about the
-first clk_ctl edge after a reset is guaranteed.
+clk_core cycle that ends with a rising edge of clk_ctl and low in the other. Only rst_power_n holds the
+divider: while it is asserted clk_ctl stays low and ctl_phase is low, and after its release clk_ctl toggles
+on every rising edge of clk_core. The divider runs through a core reset, so the phase of clk_ctl changes only
+at power-up. The interconnect that divides clk_core for itself aligns to ctl_phase, and no other fact about
+the first clk_ctl edge after power-up is guaranteed.
 
 Host stream
 -----------
@@ -409,12 +414,18 @@ Buffer stop handshake
 buf_stop_req and buf_stop_ack are levels on clk_buf. buf_stop_ack rises on the first rising edge of clk_buf
 at which buf_stop_req is high, rst_buf_n is released, m_axis_tvalid is low, and no block is partly
 transferred (the last word transferred carried TLAST, or nothing has been transferred since power-up). An
-abort word still owed after a core reset is sent first. From then on m_axis_tvalid stays low. A block whose first word is already presented, or that is partly
-transferred, is completed through its TLAST word first. The buffer manager may stop clk_buf once it sees
-buf_stop_ack high. After clk_buf runs again, it lowers buf_stop_req; buf_stop_ack falls on the first edge at
-which buf_stop_req is low, and words flow again from the next edge on. Nothing is lost or repeated across a
-stop. While clk_buf is stopped the core fills the output FIFO and then stalls, and the input FIFO then fills
-and s_axis_tready falls.
+abort word still owed after a core reset is sent first. From then on m_axis_tvalid stays low. A block whose
+first word is already presented, or that is partly transferred, is completed through its TLAST word first.
+The buffer manager may stop clk_buf once it sees buf_stop_ack high. After clk_buf runs again, it lowers
+buf_stop_req; buf_stop_ack falls on the first edge at which buf_stop_req is low, and words flow again from
+the next edge on. Nothing is lost or repeated across a stop. While clk_buf is stopped the core fills the
+output FIFO to within five words of full and then stalls, and the input FIFO then fills and s_axis_tready
+falls.
+
+rst_buf_n counts from the third clk_buf edge after it asserts, so buf_stop_ack can still rise on the first
+two. A released rst_buf_n counts from the third clk_buf edge after its release, whether rst_buf_n was
+asserted alone or together with rst_core_n, so buf_stop_ack can rise again on that edge at the earliest,
+after an abort word that a core reset left owed.
 
 Registers
 ---------
@@ -440,8 +451,9 @@ a core reset (see Resets).
      - STATUS
      - RO
      - 0x10
-     - 0 STOPPED, 1 REALIGN, 2 DROP, 3 SCHEME (scheme in force, 0 for Scheme 1, so 1 once a forced block
-       is committed), 4 HISTORY_RESET (next record starts with a Reset symbol)
+     - 0 STOPPED, 1 REALIGN, 2 DROP, 3 SCHEME (the scheme of the last block committed, 0 for Scheme 1, so 1
+       once a forced block is committed, 0 after a core reset; a host reset leaves it), 4 HISTORY_RESET (next
+       record starts with a Reset symbol)
    * - 0x08
      - IRQ_STATUS
      - RW1C
@@ -461,7 +473,8 @@ a core reset (see Resets).
      - OUT_WORDS
      - RW0
      - 0
-     - words written into the output FIFO, abort words included, wraps
+     - words written into the output FIFO, abort words included, wraps. The abort word that the east side
+       sends after a core reset is counted in neither OUT_WORDS, ABORTS nor IRQ_STATUS.ABORT.
    * - 0x18
      - BLOCKS
      - RW0
@@ -519,7 +532,20 @@ Resets
 
 Each of rst_core_n, rst_host_n and rst_buf_n asserts asynchronously and is released through its own
 two-stage synchronizer. While scan_en is high every internal reset is held released. In test mode each
-reset port drives its domain directly. At power-up all three are asserted together.
+reset port drives its domain directly.
+
+rst_power_n is the power-up reset. It must be asserted at power-up, with or without the domain resets, and
+may also be asserted whenever the chip resets the interconnect and the buffer manager with the block. While
+it is asserted the block is held as at power-up, and each domain leaves it through its own synchronizer.
+Only rst_power_n clears the AXI4-Lite outstanding flags, the clk_ctl divider, and the east side's port
+registers, block and record state and buf_stop_ack. The three domain resets asserted together without
+rst_power_n act as each does alone.
+
+The block takes rst_core_n into the clk_ctl, clk_host and clk_buf sides through a further synchronizer
+each, so every output on those clocks changes only on their rising edges. Counting the first edge of the
+clock after rst_core_n asserts as edge 1, the core reset takes effect on that side at edge 3, and until then
+the port works as before the reset. A reset port that falls shortly before an edge therefore acts from a
+later edge, never at that one.
 
 .. list-table::
    :header-rows: 1
@@ -528,28 +554,38 @@ reset port drives its domain directly. At power-up all three are asserted togeth
      - effect
    * - rst_core_n
      - The core, the ctl registers and both FIFOs' pointers are reset, and every word and byte in flight in
-       the input FIFO, the core and the output FIFO is lost. s_axis_tready stays low until the FIFOs are
-       realigned (STATUS.REALIGN), and the host side then discards beats up to the end of an open record as
-       described above. Records held wholly inside the block vanish without an abort word, and the counters
-       and IRQ_STATUS are cleared with the other registers. The AXI4-Lite port depends only on the clk_ctl
-       reset: its ready outputs, BVALID and RVALID are low while that reset is asserted, and it accepts
-       accesses again at most 16 clk_core cycles after rst_core_n is released, even with clk_host or clk_buf
-       stopped. An access accepted before the reset whose response was not yet transferred is answered after
-       it with SLVERR (read data 0). The flags that remember such an access are cleared only while all three
-       reset ports are asserted together. The east side completes a word that it was presenting, then, if a
-       record was open on the output, sends one abort word. The next record starts with a history reset.
+       the input FIFO, the core and the output FIFO is lost. s_axis_tready falls on clk_host edge 3 and
+       stays low until the FIFOs are realigned (STATUS.REALIGN). The host side then discards beats up to
+       the end of a record that the host is inside, counted from the beats accepted through edge 3, so a
+       core reset between records discards nothing. Records held wholly inside the block vanish without an
+       abort word, and the counters and IRQ_STATUS are cleared with the other registers. On clk_ctl edge 3
+       AWREADY, WREADY, ARREADY, BVALID and RVALID fall and the registers are cleared, while clk_ctl and
+       ctl_phase run on. The port accepts accesses again at most 16 clk_core cycles after rst_core_n is
+       released, even with clk_host or clk_buf stopped. An access accepted through edge 3 whose response was
+       not transferred through edge 3 is answered after the reset with SLVERR (read data 0). A read accepted
+       after rst_core_n asserts returns the value that it finds, which can already be the reset value. The
+       flags that remember an outstanding access are cleared only by rst_power_n. The east side presents and
+       transfers the words that it loads before clk_buf edge 3 as usual, completes the word presented then,
+       and, if a record was open on the output, sends one abort word. The next record starts with a history
+       reset.
    * - rst_host_n
      - Link drop. Records whose TLAST beat was committed are still emitted. A record that was open on the host
        side is aborted: the core ends it with an abort word and counts it in ABORTS and IRQ_STATUS.ABORT,
-       even if none of its words was committed. The next record starts with a history reset.
-       s_axis_tready stays low until the core has finished the abort and reopened the host side.
+       even if none of its words was committed. A record that the host side is discarding after a core reset
+       is not aborted again by a drop. The next record starts with a history reset. s_axis_tready stays low
+       until the core has finished the abort and reopened the host side.
    * - rst_buf_n
-     - m_axis_tvalid and buf_stop_ack fall on the third clk_buf edge after rst_buf_n asserts, the edge
-       at which the output register sees the synchronized reset close the read pointer's advance. A
-       transfer on the first three edges counts as usual. A pulse that no clk_buf edge samples has no
-       effect. The read pointers and the block boundary survive, and the stream resumes
-       with the first word that was not transferred, so no word is lost or repeated. When rst_core_n is
-       asserted too, as at power-up, m_axis_tvalid and buf_stop_ack are cleared at once.
+     - m_axis_tvalid and buf_stop_ack fall on the third clk_buf edge after rst_buf_n asserts, the edge at
+       which the output register sees the synchronized reset close the read pointer's advance, whether or
+       not rst_core_n is asserted too. A transfer on the first three edges counts as usual. A pulse that no
+       clk_buf edge samples has no effect. The read pointers and the block and record state survive, and the
+       stream resumes with the first word that was not transferred, so no word is lost or repeated. A word
+       that the output FIFO still holds is read from it again, and one that it no longer holds (the word that
+       a core reset left presented, or an abort word) is presented again from the output register. An abort
+       word owed by a core reset is sent after the release.
+   * - rst_power_n
+     - Power-up. Every effect above, and the AXI4-Lite outstanding flags, the clk_ctl divider, the east port
+       registers and buf_stop_ack are cleared at once. No response is owed after it.
 
 A record whose TLAST beat was accepted fewer than three clk_host edges before rst_host_n asserted, or before
 clk_host stopped, is treated as partial and aborted. Counting the accepting edge as edge 0, the beat is

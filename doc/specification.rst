@@ -532,7 +532,8 @@ Resets
 
 Each of rst_core_n, rst_host_n and rst_buf_n is active low, asserts asynchronously and is released
 through its own two-flop synchronizer. Two further synchronizers carry the core reset into clk_host and
-clk_buf for the FIFO pointers, one carries it into clk_ctl, and one carries rst_host_n into clk_core.
+clk_buf, one carries it into clk_ctl, and one carries rst_host_n into clk_core. rst_power_n, the power-up
+reset, is ANDed into rst_core_n and rst_host_n at the pins and has its own synchronizer in each clock.
 
 .. list-table::
    :header-rows: 1
@@ -542,38 +543,43 @@ clk_buf for the FIFO pointers, one carries it into clk_ctl, and one carries rst_
      - clock
      - clears
    * - core
-     - rst_core_n
+     - rst_core_n, rst_power_n
      - clk_core
      - window valid bits, encoders, packers, guard, aligner, core sides of both FIFOs
    * - ctl
-     - rst_core_n
+     - rst_core_n, rst_power_n
      - clk_ctl
-     - registers, counters, AXI4-Lite handshake registers except the outstanding flags
+     - registers and AXI4-Lite handshake registers, synchronously through the ctl live flag
    * - core in host
-     - rst_core_n
+     - rst_core_n, rst_power_n
      - clk_host
-     - input FIFO write pointer and its Gray copy, the open-record flag
+     - input FIFO write pointer, beat registers and record-start count, synchronously through the host
+       live flag
    * - core in buf
-     - rst_core_n
+     - rst_core_n, rst_power_n
      - clk_buf
-     - output FIFO committed read pointer and its Gray copy
+     - output FIFO read pointers, staging register and cut flag, synchronously through the buffer live flag
    * - host
-     - rst_host_n
+     - rst_host_n, rst_power_n
      - clk_host
-     - accepted beat registers, live bit, pending commits, the inside-record flag
+     - s_axis_tready, pending commits and the reopen synchronizer
    * - host in core
-     - rst_host_n
+     - rst_host_n, rst_power_n
      - clk_core
      - sets the drop flag and clears reopen, both asynchronously
-   * - buf
-     - rst_buf_n
-     - clk_buf
-     - m_axis_tvalid and the stop handshake only
+   * - power
+     - rst_power_n
+     - each clock
+     - the clk_ctl divider, the AXI4-Lite outstanding flags, the east port registers with the block and
+       record state, and every live flag and plain synchronizer
+
+rst_buf_n has no reset synchronizer. The output gate samples it through a plain synchronizer, and nothing
+is cleared by it.
 
 The core reset leaves its synchronizer through a two-stage registered distribution, one root register and
-about a dozen leaf registers placed in their regions. Every register of the tree is cleared
-asynchronously, so assertion reaches every flop at once, while the release reaches every flop within one
-7.27 ns cycle from its leaf. Recovery across the window is estimated at about 1.2 ns of slack.
+eight leaf registers placed in their regions. Every register of the tree is cleared asynchronously, so
+assertion reaches every flop at once, while the release reaches every flop within one 7.27 ns cycle from
+its leaf. Recovery across the window is estimated at about 1.2 ns of slack.
 
 The scan hold-off and the test bypass act at each synchronizer and leaf output. While scan_en is high every
 reset is held deasserted, and in test mode each reset port drives its domain directly.
@@ -588,18 +594,22 @@ Each reset alone
      - effect
    * - rst_core_n
      - The core, the registers and both FIFOs' pointers are reset, and everything in flight is lost. The
-       AXI4-Lite port depends only on the clk_ctl reset and answers again two clk_ctl cycles after it
-       ends, even with clk_host or clk_buf stopped. The stream ports and the data path wait until both
-       FIFOs are realigned, which STATUS.REALIGN shows. The west side then discards beats while its
-       inside-record flag is set. The east side completes a transfer that it was presenting and, if a
+       clk_ctl, clk_host and clk_buf sides take the reset on the third edge of their clock, from their live
+       flags, and work as before until then. The AXI4-Lite port answers again at most 16 clk_core cycles
+       after the release, even with clk_host or clk_buf stopped. The stream ports and the data path wait
+       until both FIFOs are realigned, which STATUS.REALIGN shows. The west side then discards beats while
+       its inside-record flag is set. The east side completes a transfer that it was presenting and, if a
        record was open on the output, sends one abort word. The next record starts with a history reset.
    * - rst_host_n
      - Link drop. Records whose TLAST beat was committed are still emitted. A record accepted without a
        committed end is aborted with an abort word and counted, even if none of its words reached the core.
        The host side reopens only after that, and the next record starts with a history reset.
    * - rst_buf_n
-     - m_axis_tvalid and the stop handshake are reset. The read pointers and the last block boundary
-       survive, and the stream resumes with the first word that was not transferred.
+     - m_axis_tvalid and the stop handshake are withdrawn through the output gate. The read pointers, the
+       block and record state and a held word survive, and the stream resumes with the first word that was
+       not transferred.
+   * - rst_power_n
+     - Everything, and the state that outlives the domain resets.
 
 These rules hold across every reset:
 
@@ -609,22 +619,37 @@ These rules hold across every reset:
    reset does not clear, gated by a plain synchronizer of that reset, and the pointer that crosses is a
    Gray register that moves one bit per step. An edge that meets a reset then resolves to the old or the
    new value.
-2. After a core reset the west side discards beats only while a clk_host inside-record flag is set. An
-   accepted beat without TLAST sets it, and TLAST or rst_host_n clears it. The core reset does not touch
-   it, so a core reset between records discards nothing.
-3. The AXI4-Lite ready outputs depend only on the clk_ctl reset. The stream ports and the data path wait
-   for realignment, which needs edges of clk_host and clk_buf and is shown in STATUS.REALIGN.
-4. m_axis_tvalid is withdrawn on the clk_buf edge at which the synchronized rst_buf_n closes the pointer
-   gate, so the port and the pointer agree on every edge. It is cleared asynchronously only when
-   rst_core_n is asserted as well, since the read pointer is then reset too.
-5. A clk_host open-record flag shows an accepted record whose end has not been committed. An accepted beat
+2. A register that a port drives or that feeds a port register of another clock never changes between
+   that clock's edges because of the core reset. The core reset reaches the clk_ctl, clk_host and clk_buf
+   sides through a live flag, a plain synchronizer of the core reset synchronized into that clock, and is
+   applied there synchronously. Clearing those registers asynchronously let their clears land on either
+   side of a neighbour's edge, so the neighbour and the block counted a handshake differently, or a port
+   register captured a mix of cleared and live inputs. Only rst_power_n clears them asynchronously.
+3. clk_ctl runs through a core reset, since the AXI4-Lite side needs its edges to apply the reset. The
+   divider is cleared only by rst_power_n, so ctl_phase keeps its phase.
+4. After a core reset the west side discards beats only while a clk_host inside-record flag is set. An
+   accepted beat without TLAST sets it, and TLAST clears it, as does a closed pointer gate (rst_host_n). The
+   core reset does not touch it, so a core reset between records discards nothing. The flag is cleared on
+   an edge, never at once, because the record-start count steps from it and s_axis_tready together and
+   would count a second record if the two clears of rst_host_n landed on either side of an edge.
+5. m_axis_tvalid is withdrawn on the clk_buf edge at which the synchronized rst_buf_n closes the pointer
+   gate, so the port and the pointer agree on every edge. It is cleared at once only by rst_power_n. A word
+   withdrawn by the gate that the FIFO no longer holds (one that a core reset cut off, or an abort word)
+   is held in the output register and presented again when the gate opens.
+6. A clk_host open-record flag shows an accepted record whose end has not been committed. An accepted beat
    sets it, and the commit of the record's TLAST beat clears it. rst_host_n does not clear it. The core
    reads it after a drop and reports the abort before it reopens the host side, and the host side clears
-   it when it sees reopen. The core reset clears it through its clk_host synchronizer, since the record is
+   it when it sees reopen. The core reset clears it through its clk_host live flag, since the record is
    lost then anyway.
-6. The AXI4-Lite slave's outstanding read and write flags survive a core reset alone. BVALID and RVALID
-   fall with the clk_ctl reset, and after it every outstanding access is answered with SLVERR (read data
-   0). The flags are cleared only while all three reset ports are asserted together, as at power-up.
+7. The AXI4-Lite slave's outstanding read and write flags survive every domain reset and follow every
+   handshake edge. BVALID and RVALID fall on the clk_ctl edge at which the core reset takes effect, and
+   after the reset every outstanding access is answered with SLVERR (read data 0). Only rst_power_n clears
+   the flags, because no coincidence of the domain resets tells the block that the interconnect was reset.
+
+The core reset reaches the clk_buf live flag through the port and one synchronizer, ahead of the output
+FIFO's write pointer, which it clears through the core reset tree. Reads have therefore stopped by the edge
+at which a torn pointer could leave the write synchronizers. The same holds on the host side, where the
+read pointer's synchronizers have one more register before room is computed.
 
 Host side
 ~~~~~~~~~
@@ -709,6 +734,14 @@ Crossings
    * - rst_core_n
      - clk_core, clk_ctl, clk_host, clk_buf
      - core reset, FIFO pointers on each side
+     - reset synchronizer
+   * - rst_core_n, synchronized
+     - clk_ctl, clk_host, clk_buf
+     - live flags, which apply the core reset on each side's edges
+     - synchronizer
+   * - rst_power_n
+     - clk_core, clk_ctl, clk_host, clk_buf
+     - power-up reset
      - reset synchronizer
    * - rst_host_n
      - clk_host, clk_core
@@ -1009,94 +1042,36 @@ that no control output is unknown after reset (fourstate), measure insertion del
 database at both corners (check_clocks), and hold the placed design to the floorplan and scan targets
 (check_floorplan).
 
-Functional ECO of release 1.3
------------------------------
+Release 1.3 layout
+------------------
 
-Release 1.3 is made on the release 1.2 layout, whose RTL, constraints, model, testbench and cases stay as
-released, so that ``make gds`` still gives release 1.2's database. The RTL, model and testbench changes are
-patches that make applies to a copy in the build folder. The copy is synthesized by the frozen synthesis
-script, and the change list holds the fan-in cone of every register, macro pin and output port whose logic
-differs from the frozen netlist, with leaves named by register, port and macro pin. Register names match
-between the two netlists, and gate and net names do not. abc maps unchanged logic differently in each run,
-so a cone that differs only in structure is proved equal to the frozen one and keeps the frozen gates.
-yosys's equiv_simple passed two cones that read a register the frozen cone lacks (``scheme_in_force``
-and one unnamed guard register), so every cone that it passes is checked again by a miter of all of them
-under sat, and a cone that sat finds different is copied.
-
-The layout ECO locks every start cell, adds the copied gates and the new registers, removes the gates that
-no longer drive a load, and places what it added by a global placement of the new cells alone. As the
-frozen flow removes abc's buffers before placement, the ECO leaves the copied buffers out and connects
-their loads to their sources; repair_design then builds the new nets' buffer trees. Setup is repaired on
-placement estimates with every cell that the ECO made free, those trees included, and every start cell
-held: first with buffering, then, once any string of rebuffer cells that the buffering left is removed,
-by sizing, pin swaps and cloning alone. The detailed router did not converge with only the changed nets
-rerouted, so every signal net, and every clock net over the new cells, is routed again. The routed
-rounds repair setup at the slow corner, then hold one corner and mode a session, then setup again and
-hold at the fast corner in both modes once more. A hold round reads the new paths and every path into a
-start flop on a clock net that took a new flop or a new leaf buffer, whose clock now arrives a little
-later; a start flop takes a delay cell at its pin and does not move. A
-diode that repair_antennas cannot legalize takes the nearest fill, and its net is then routed afresh in a
-session of its own; after the last round the nets that the antenna rounds leave are routed afresh once
-more and the antenna rounds run again on them. A new register is a scan flop on the nearest chain of its
-own clock and is clocked from an ungated leaf of that clock with fewer than eight sinks, or from a new
-leaf buffer under the parent of such a leaf. Only leaves at the depth of most of their clock's leaves
-count (13 buffers on clk_core, 4 on clk_ctl), and no leaf of a macro tree, so that a new flop's clock
-arrives with its neighbours'. The ECO has its own sign-off configuration with the locked limits, a
-frozen table (ports, pins, pin order, outline, placement and clock tree) and goals: no start cell moved,
-and the forced and short-record rates of one byte per core cycle.
+Release 1.3 holds the forced Scheme 2 change with its entry queue and the reset repairs of section Resets.
+The power-up reset is a new port, and a functional ECO keeps the ports of the frozen layout, so release 1.3
+is laid out anew by the flow from its own RTL. The forced Scheme 2 change was first made as a functional ECO
+on release 1.2's layout: patches that make applied to a copy, a script on the frozen database that copied
+the changed cones with every start cell locked, and a sign-off configuration of its own with a frozen
+table. Those scripts stay in eco/force_scheme2 and run at commit 53a00b8, where rtl/ still holds
+release 1.2. The ECO's layout never met setup, and its router needed every signal net rerouted (runs 021
+to 025).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - release 1.2
-     - change
+     - release 1.3
    * - flops on chains 0 to 15
      - 5,963 (6,400 places)
-     - 310 more and 3 fewer, 6,270 in all
-   * - registers whose cone changes
-     -
-     - 512
-   * - gates copied
-     -
-     - 4,992
+     - 6,271
    * - synthesized cells
      - 32,965
-     - 35,067
+     - 35,009
 
-The new flops are the queue's 260, the head entry's 38, the 5 of its head pointer and the 3 of its wider
-tail and count, and the 4 that carry the forced scheme (``ctrl_force_scheme2`` on clk_ctl,
-``record_force``, ``stage_force`` and ``s2_size_force`` on clk_core). The head pointer is loaded in
-every cycle, so synthesis gives its three old bits flops of another name, and those three leave their
-chain. The chains 0 to 15, whose ports are fixed, then hold 6,270 flops against 6,400 places, 391.9 a
-chain on average against the limit of 400. That leaves 130 places for the stitching of each new flop
-into the nearest chain with room. With the queue's entries at
-53 bits the change would add 542 flops, 6,505 in all, and the chains would not hold them, as run 021
-showed. In run 025 chain 4 holds 379 flops and chains 5 to 15 hold 400 each.
-
-The bounds of the frozen figures follow from the change list and release 1.2's netlists
-(``make eco-bounds``). Release 1.2 grew from 32,971 logic cells in synthesis to 44,021 in layout, by
-1.335, with tie cells, the clock tree, timing repair and hold cells. Applied to the 4,992 listed cells and
-310 new registers, that gives at most 7,079 cells added. Only a gate of the 512 changed registers' old
-fan-in cones, or one of the 3 registers that leave, can be removed, and those cones hold 3,416 cells in
-release 1.2's final netlist, so at most 3,419 cells are removed. A rerouted net is the output net of an
-added cell or a net that one of them splits (two for each added cell), a net of the old cones (4,069), an
-existing net that the list reads (981) or the scan and clock net of a new flop (two each), at most 19,828
-in all.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - bound
-   * - cells_added
-     - 7,079
-   * - cells_removed
-     - 3,419
-   * - cells_moved
-     - 0
-   * - nets_rerouted
-     - 19,828
+The chains' new flops are the queue's 260, the head entry's 38, the 5 of its head pointer and the 3 of its
+wider tail and count, the 4 that carry the forced scheme (``ctrl_force_scheme2`` on clk_ctl,
+``record_force``, ``stage_force`` and ``s2_size_force`` on clk_core) and the reset repairs' live flags and
+power-up synchronizers. With the queue's entries at 53 bits the change would add 542 flops, 6,505 in all,
+and the chains would not hold them, as run 021 showed.
 
 Sizes fixed at RTL freeze
 -------------------------
