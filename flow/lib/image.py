@@ -22,7 +22,7 @@ role_captions = {
 edge_captions = {
     "west": "host\nstream",
     "east": "buffer\nstream,\nstop\nhandshake",
-    "north": "AXI4-Lite, irq, ctl_phase, rst_core_n",
+    "north": "AXI4-Lite, irq, ctl_phase, rst_core_n, rst_power_n",
     "south": "scan, test",
 }
 
