@@ -94,6 +94,49 @@ proc upsize_clock_drivers {pins} {
     }
 }
 
+# repair_design estimates a routed net from placement, which can leave a slew miss that the
+# extracted wires show, so the driver of each such pin is made one size larger
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $report] {
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc upsize_slew_drivers {pins} {
+    set drivers {}
+    foreach pin $pins {
+        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+            lappend drivers [get_name [get_cells -of_objects $driver]]
+        }
+    }
+    foreach inst [lsort -unique $drivers] {
+        if {[[[[block] findInst $inst] getMaster] isBlock]} {
+            continue
+        }
+        set master [get_property [get_cells $inst] ref_name]
+        set bigger ""
+        if {[regexp {^(.*_)(\d+)$} $master all base size]} {
+            foreach candidate {2 4 8 16} {
+                if {$candidate > $size && [llength [get_lib_cells -quiet */$base$candidate]]} {
+                    set bigger $base$candidate
+                    break
+                }
+            }
+        }
+        if {$bigger eq ""} {
+            puts "slew driver $inst: $master left, no larger size"
+            continue
+        }
+        replace_cell $inst $bigger
+        puts "slew driver $inst: $master to $bigger"
+    }
+}
+
 proc delay_hold_misses {} {
     # path ends go stale once the netlist changes, so the endpoints are collected first
     set misses {}
@@ -151,6 +194,7 @@ switch $step {
         report_check_types -max_slew -max_capacitance -violators
         set misses 0
         if {"design" in $repairs} {
+            set slow_pins [slew_violators]
             incr misses [sta::max_slew_violation_count]
             incr misses [sta::max_capacitance_violation_count]
             set long_outputs [long_macro_outputs $macro_output_reach]
@@ -181,6 +225,7 @@ switch $step {
             upsize_clock_drivers $slow_clock_pins
         }
         if {"design" in $repairs} {
+            upsize_slew_drivers $slow_pins
             buffer_macro_outputs [lsort -unique [concat [capacitance_violators] $long_outputs]]
 
             # on a routed design repair_design would estimate new nets from global routes
