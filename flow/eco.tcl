@@ -101,7 +101,7 @@ proc slew_violators {} {
     report_check_types -max_slew -violators
     set report [sta::redirect_string_end]
     set pins {}
-    foreach {line pin} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $report] {
+    foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)$} $report] {
         lappend pins $pin
     }
     return $pins

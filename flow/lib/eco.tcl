@@ -55,7 +55,7 @@ proc capacitance_violators {} {
     report_check_types -max_capacitance -violators
     set report [sta::redirect_string_end]
     set pins {}
-    foreach {line pin} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $report] {
+    foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)$} $report] {
         lappend pins $pin
     }
     return $pins
