@@ -22,7 +22,7 @@ type
   words_t: 0..BEATS;
   mode_t: enum { RUN, DRAIN, WAIT };
   status_t: enum { UNSENT, OPEN, COMMITTED, DROPPED, CUT };
-  axi_t: enum { AXI_IDLE, AXI_REQUEST, AXI_PENDING, AXI_RESPONSE };
+  axi_t: enum { AXI_IDLE, AXI_REQUEST, AXI_ACCEPTED };
 
   -- gray pointer and its synchronized copy in the other domain
   crossing_t: record
@@ -33,6 +33,7 @@ type
 var
   -- reset ports and clocks
   events: 0..EVENTS;
+  power: boolean;
   core_reset: boolean;
   host_reset: boolean;
   buf_reset: boolean;
@@ -46,7 +47,19 @@ var
   core_reset_at_buf: boolean;
   host_reset_at_host: boolean;
   host_reset_at_core: boolean;
+
+  -- plain synchronizers that apply a reset on their own clock's edges
+  ctl_live: boolean;
+  host_live: boolean;
+  host_gate: boolean;
+  buf_live: boolean;
   buf_gate: boolean;
+
+  -- realignment after a core reset
+  host_released: boolean;
+  host_aligned: boolean;
+  buf_released: boolean;
+  buf_aligned: boolean;
 
   -- host stream source
   host_record: host_record_t;
@@ -98,11 +111,15 @@ var
   out_record: record_t;
   block_open: boolean;
   cut: boolean;
+  held: boolean;
   stop_request: boolean;
   stop_ack: boolean;
 
-  -- axi4-lite slave
+  -- axi4-lite master and slave
   axi: axi_t;
+  axi_ready: boolean;
+  axi_pending: boolean;
+  axi_valid: boolean;
   axi_error: boolean;
   axi_wait: 0..AXI_LIMIT+1;
 
@@ -110,6 +127,7 @@ var
   offered: tag_t;
   mid_block: boolean;
   axi_cut: boolean;
+  owed: tag_t;
   status: array [record_t] of status_t;
   emitted: array [record_t] of words_t;
   aborted: array [record_t] of boolean;
@@ -207,6 +225,10 @@ begin
     end;
   end;
   assert !aborted[r] "word after the abort word";
+  if !isundefined(owed) then
+    assert t = owed "word presented at a core reset not completed";
+    undefine owed;
+  end;
   mid_block := !ends_block(t);
   if is_abort(t) then
     assert emitted[r] < BEATS "abort after a whole record";
@@ -249,7 +271,18 @@ begin
   return true;
 end;
 
+-- records in flight are lost
+procedure cut_records();
+begin
+  for r: record_t do
+    if (status[r] = OPEN | status[r] = COMMITTED | status[r] = DROPPED) & emitted[r] < BEATS & !aborted[r] then
+      status[r] := CUT;
+    end;
+  end;
+end;
+
 -- asynchronous reset assertion
+-- the clk_ctl, clk_host and clk_buf sides take the core reset later, from their live synchronizers
 procedure assert_core_reset();
 begin
   core_reset := true;
@@ -259,28 +292,17 @@ begin
   if AXI_MASTER then
     core_reset_at_ctl := true;
   end;
+  host_released := false;
+  host_aligned := false;
+  buf_released := false;
+  buf_aligned := false;
+  cut_records();
 
-  -- records in flight are lost
-  for r: record_t do
-    if (status[r] = OPEN | status[r] = COMMITTED | status[r] = DROPPED) & emitted[r] < BEATS & !aborted[r] then
-      status[r] := CUT;
-    end;
-  end;
-
-  -- input fifo
-  commit_pointer := 0;
-  settle_commit();
+  -- input fifo, core side
   commit_stage1 := 0;
   commit_stage2 := 0;
-  write_address := 0;
-  undefine accepted;
-  undefine written1;
-  undefine written2;
   undefine input_slot;
   clear_crossing(input_read);
-  discard := true;
-  started := 0;
-  reopen_at_host := false;
 
   -- core
   mode := WAIT;
@@ -295,25 +317,9 @@ begin
   undefine stage_tag;
   stage_left := 0;
 
-  -- output fifo
-  clear_crossing(output_write);
-  clear_crossing(output_read);
-  undefine output_slot;
-
-  -- east side keeps a presented word
-  if out_valid then
-    out_fifo := false;
-  end;
-  cut := true;
-
-  -- axi4-lite
-  if axi = AXI_PENDING then
-    axi_error := true;
-    axi_cut := true;
-  end;
-  if axi = AXI_REQUEST | axi = AXI_PENDING then
-    axi_wait := 0;
-  end;
+  -- output fifo, core side, the east side reads on until it takes the reset
+  output_write.value := 0;
+  output_read.seen := 0;
 end;
 
 procedure assert_host_reset();
@@ -339,7 +345,6 @@ begin
   undefine accepted;
   undefine written1;
   undefine written2;
-  in_record := false;
   reopen_at_host := false;
 
   -- drop flag set, reopen held low
@@ -349,7 +354,7 @@ end;
 
 -- reset ports
 rule "rst_core_n asserts"
-  CORE_EVENTS & !core_reset & !buf_reset & events < EVENTS
+  CORE_EVENTS & !core_reset & events < EVENTS
 ==>
 begin
   events := events + 1;
@@ -379,12 +384,11 @@ begin
 end;
 
 rule "rst_buf_n asserts"
-  BUF_EVENTS & !buf_reset & !core_reset & events < EVENTS
+  BUF_EVENTS & !buf_reset & events < EVENTS
 ==>
 begin
   events := events + 1;
   buf_reset := true;
-  stop_ack := false;
 end;
 
 rule "rst_buf_n releases"
@@ -392,6 +396,13 @@ rule "rst_buf_n releases"
 ==>
 begin
   buf_reset := false;
+end;
+
+rule "rst_power_n releases"
+  power
+==>
+begin
+  power := false;
 end;
 
 -- clocks and stop handshake
@@ -452,7 +463,7 @@ begin
   discarding := discard & in_record;
 
   -- s_axis_tready
-  ready := !host_reset_at_host & !core_reset_at_host & reopen_at_host;
+  ready := !host_reset_at_host & host_live & reopen_at_host;
   if !discarding then
     if isundefined(accepted) then
       ready := ready & used(write_address, input_read.seen) < DEPTH;
@@ -461,38 +472,52 @@ begin
     end;
   end;
   take := present & ready & host_record < 2;
-  cover "input fifo full" present & !ready & !discarding & reopen_at_host & !host_reset_at_host & !core_reset_at_host;
+  cover "input fifo full" present & !ready & !discarding & reopen_at_host & !host_reset_at_host & host_live;
 
-  -- commit two edges after the write
-  settle_commit();
-  if !isundefined(written2) then
-    commit();
-    if ends_record(written2) & status[tag_record(written2)] = OPEN then
-      status[tag_record(written2)] := COMMITTED;
-    end;
-  end;
-  if isundefined(written1) then
-    undefine written2;
-  else
-    written2 := written1;
-  end;
-
-  -- sram write
-  if isundefined(accepted) then
-    undefine written1;
-  else
-    assert used(write_address, input_read.value) < DEPTH "host writes a slot the core owns";
-    input_slot[write_address % DEPTH] := accepted;
-    write_address := (write_address + 1) % SPAN;
-    written1 := accepted;
+  if !host_live then
+    -- core reset applied on this edge, beats accepted since its assertion are lost too
+    cover "core reset applied with beats accepted after its assertion" !isundefined(accepted) | !isundefined(written1) | !isundefined(written2);
+    cut_records();
+    commit_pointer := 0;
+    settle_commit();
+    write_address := 0;
     undefine accepted;
-  end;
+    undefine written1;
+    undefine written2;
+    started := 0;
+    discard := true;
+  else
+    -- commit two edges after the write
+    settle_commit();
+    if !isundefined(written2) then
+      commit();
+      if ends_record(written2) & status[tag_record(written2)] = OPEN then
+        status[tag_record(written2)] := COMMITTED;
+      end;
+    end;
+    if isundefined(written1) then
+      undefine written2;
+    else
+      written2 := written1;
+    end;
 
-  -- write address falls back to the committed pointer while the host side is reset
-  if host_reset_at_host & !core_reset_at_host then
-    while write_address != commit_pointer do
-      write_address := (write_address + SPAN - 1) % SPAN;
-      undefine input_slot[write_address % DEPTH];
+    -- sram write, a beat accepted since a core reset asserted is lost
+    if isundefined(accepted) | !host_gate | core_reset_at_host then
+      undefine written1;
+    else
+      assert used(write_address, input_read.value) < DEPTH "host writes a slot the core owns";
+      input_slot[write_address % DEPTH] := accepted;
+      write_address := (write_address + 1) % SPAN;
+      written1 := accepted;
+    end;
+    undefine accepted;
+
+    -- write address falls back to the committed pointer while the gate is closed
+    if !host_gate then
+      while write_address != commit_pointer do
+        write_address := (write_address + SPAN - 1) % SPAN;
+        undefine input_slot[write_address % DEPTH];
+      end;
     end;
   end;
 
@@ -519,19 +544,27 @@ begin
       host_beat := host_beat + 1;
     end;
   end;
+
+  -- inside-record flag cleared on an edge of a closed gate
+  if !host_gate then
+    in_record := false;
+  end;
   if !in_record then
     discard := false;
   end;
 
   -- synchronizers
-  reopen_at_host := reopen & !host_reset_at_host & !core_reset_at_host;
-  if core_reset_at_host then
+  reopen_at_host := reopen & !host_reset_at_host;
+  if !host_live then
     input_read.seen := 0;
   else
     input_read.seen := input_read.value;
   end;
-  host_reset_at_host := host_reset;
-  core_reset_at_host := core_reset;
+  host_released := host_live & !core_reset_at_host;
+  host_live := !core_reset_at_host;
+  host_gate := !host_reset_at_host;
+  host_reset_at_host := host_reset | power;
+  core_reset_at_host := core_reset | power;
 end;
 end;
 
@@ -548,7 +581,7 @@ var
   abort_record: record_t;
 begin
   if core_reset_at_core then
-    core_reset_at_core := core_reset;
+    core_reset_at_core := core_reset | power;
   else
     waiting := input_read.value != commit_stage2;
     space := used(output_write.value, output_read.seen) < DEPTH;
@@ -627,7 +660,7 @@ begin
       end;
     case WAIT:
       -- clear the synchronizer with the flag, a stale 1 would start a second drain on a live record
-      if !host_reset_at_core then
+      if !host_reset_at_core & host_aligned & buf_aligned then
         drop := false;
         drop1 := false;
         drop2 := false;
@@ -641,17 +674,14 @@ begin
     drop1 := drop;
     sample_commit(late);
     output_read.seen := output_read.value;
+    host_aligned := host_released;
+    buf_aligned := buf_released;
   end;
-  host_reset_at_core := host_reset;
+  host_reset_at_core := host_reset | power;
 end;
 end;
 
 -- clk_ctl domain
-function axi_ready(): boolean;
-begin
-  return !core_reset_at_ctl;
-end;
-
 rule "axi master presents an access"
   AXI_MASTER & axi = AXI_IDLE
 ==>
@@ -660,34 +690,82 @@ begin
   axi_wait := 0;
 end;
 
-rule "axi master takes the response"
-  axi = AXI_RESPONSE
-==>
-begin
-  assert axi_error = axi_cut "response code does not match a cut access";
-  axi := AXI_IDLE;
-  undefine axi_error;
-  undefine axi_cut;
-  undefine axi_wait;
-end;
-
+ruleset taken: boolean do
 rule "clk_ctl edge"
   AXI_MASTER
 ==>
+var
+  request: boolean;
+  accept: boolean;
+  done: boolean;
+  ready_before: boolean;
+  pending_before: boolean;
+  valid_before: boolean;
 begin
-  if core_reset_at_ctl then
-    core_reset_at_ctl := core_reset;
-  elsif axi = AXI_REQUEST | axi = AXI_PENDING then
-    axi_wait := axi_wait + 1;
-    assert axi_wait <= AXI_LIMIT "axi4-lite access not answered";
-    if axi = AXI_PENDING then
-      axi := AXI_RESPONSE;
-    elsif axi_ready() then
-      axi := AXI_PENDING;
+  request := axi = AXI_REQUEST;
+  accept := axi_ready & request;
+  done := axi_valid & taken;
+  ready_before := axi_ready;
+  pending_before := axi_pending;
+  valid_before := axi_valid;
+
+  -- interconnect
+  if done then
+    assert axi = AXI_ACCEPTED "response without an access";
+    assert axi_error = axi_cut "response code does not match a cut access";
+    axi := AXI_IDLE;
+    undefine axi_cut;
+  end;
+  if accept then
+    assert !pending_before "access accepted while one is outstanding";
+    axi := AXI_ACCEPTED;
+    axi_cut := false;
+  end;
+  if !ctl_live & axi = AXI_ACCEPTED then
+    axi_cut := true;
+  end;
+
+  -- outstanding flag, cleared only by rst_power_n
+  if ready_before then
+    axi_pending := true;
+  elsif done then
+    axi_pending := false;
+  end;
+
+  -- ready and response registers take the core reset on this edge
+  if !ctl_live then
+    axi_ready := false;
+    axi_valid := false;
+    undefine axi_error;
+  else
+    axi_ready := request & !ready_before & !pending_before;
+    if ready_before then
+      axi_valid := true;
       axi_error := false;
-      axi_cut := false;
+    elsif done then
+      axi_valid := false;
+      undefine axi_error;
+    elsif pending_before & !valid_before then
+      axi_valid := true;
+      axi_error := true;
     end;
   end;
+  assert !(valid_before & !done & !axi_valid) | !ctl_live "response withdrawn without a core reset";
+
+  -- every access answered within a bound of live edges
+  if axi = AXI_IDLE then
+    undefine axi_wait;
+  elsif !ctl_live | axi_valid then
+    axi_wait := 0;
+  else
+    axi_wait := axi_wait + 1;
+    assert axi_wait <= AXI_LIMIT "axi4-lite access not answered";
+  end;
+
+  -- synchronizers
+  ctl_live := !core_reset_at_ctl & !power;
+  core_reset_at_ctl := core_reset_at_core;
+end;
 end;
 
 -- clk_buf domain
@@ -697,83 +775,117 @@ rule "clk_buf edge"
 ==>
 var
   gate_open: boolean;
-  pending_abort: boolean;
+  live: boolean;
+  transfer_now: boolean;
+  presented: boolean;
+  block_after: boolean;
+  record_after: boolean;
+  cut_after: boolean;
+  ack_next: boolean;
+  start_held: boolean;
+  can_load: boolean;
+  load_abort: boolean;
+  load_word: boolean;
+  held_before: boolean;
   word: tag_t;
 begin
   gate_open := buf_gate;
-  pending_abort := cut & out_open;
+  live := buf_live;
+  held_before := held;
   if !isundefined(offered) then
     assert out_valid & out_tag = offered "m_axis_tvalid withdrawn or m_axis_tdata changed";
   end;
 
-  -- stop acknowledge
-  if stop_ack & !stop_request then
-    stop_ack := false;
-  elsif !stop_ack & stop_request & gate_open & !out_valid & !block_open & !pending_abort then
-    cover "stop acknowledged inside a record" !BUF_EVENTS | out_open;
-    stop_ack := true;
-  end;
-
   -- transfer
-  if out_valid & ready then
+  transfer_now := out_valid & ready;
+  presented := out_valid & !ready;
+  block_after := block_open;
+  record_after := out_open;
+  if transfer_now then
     cover "word presented before a core reset completed" !out_fifo & !is_abort(out_tag);
     cover "abort word after a core reset" !out_fifo & is_abort(out_tag);
+    cover "transfer on the edge that closes the gate" !gate_open;
     transfer(out_tag);
-    if out_fifo & gate_open then
-      undefine output_slot[output_read.value % DEPTH];
-      output_read.value := (output_read.value + 1) % SPAN;
-    end;
-    block_open := !ends_block(out_tag);
-    out_open := !ends_record(out_tag);
-    if out_open then
+    block_after := !ends_block(out_tag);
+    record_after := !ends_record(out_tag);
+    if record_after then
       out_record := tag_record(out_tag);
     else
       undefine out_record;
     end;
-    out_valid := false;
-    undefine out_tag;
-    undefine out_fifo;
+    if out_fifo then
+      undefine output_slot[output_read.value % DEPTH];
+      output_read.value := (output_read.value + 1) % SPAN;
+    end;
   end;
+  cut_after := cut & (presented | held | record_after);
 
-  -- pointer gate closes
-  buf_gate := !buf_reset;
-  if !buf_gate then
-    cover "presented word withdrawn by rst_buf_n" out_valid;
-    out_valid := false;
-    undefine out_tag;
-    undefine out_fifo;
-  end;
-
-  -- east side after a core reset
-  if cut & !out_valid & !out_open then
-    cut := false;
-  end;
-
-  -- output register load
-  if !out_valid & buf_gate & !stop_ack then
-    if cut then
-      if out_open then
-        out_valid := true;
-        out_tag := abort_tag(out_record);
-        out_fifo := false;
-      end;
-    elsif !core_reset_at_buf & output_read.value != output_write.seen & !(stop_request & !block_open) then
-      assert !isundefined(output_slot[output_read.value % DEPTH]) "east side reads an empty slot";
-      word := output_slot[output_read.value % DEPTH];
-      assert used(output_write.value, output_read.value) > 0 "east side reads an unwritten slot";
-      out_valid := true;
-      out_tag := word;
-      out_fifo := true;
+  -- stop acknowledge, an abort word owed by a core reset goes first
+  if stop_ack then
+    ack_next := gate_open & stop_request;
+  else
+    ack_next := gate_open & stop_request & !out_valid & !held & !block_open & !(cut & out_open);
+    if ack_next then
+      cover "stop acknowledged inside a record" !BUF_EVENTS | out_open;
     end;
   end;
 
-  -- synchronizers
-  if core_reset_at_buf then
-    output_write.seen := 0;
-  else
-    output_write.seen := output_write.value;
+  -- output register load
+  start_held := stop_request & !block_after;
+  can_load := gate_open & !stop_ack & !ack_next & !presented & !held;
+  load_abort := can_load & cut_after & record_after;
+  load_word := can_load & !cut_after & !start_held & live & output_read.value != output_write.seen;
+  if load_word then
+    assert !isundefined(output_slot[output_read.value % DEPTH]) "east side reads an empty slot";
+    assert core_reset_at_buf | used(output_write.value, output_read.value) > 0 "east side reads an unwritten slot";
+    word := output_slot[output_read.value % DEPTH];
   end;
-  core_reset_at_buf := core_reset;
+
+  -- core reset applied on this edge
+  if !live then
+    if presented & out_fifo then
+      cover "core reset applied with a word presented" true;
+      owed := out_tag;
+    end;
+    output_read.value := 0;
+    undefine output_slot;
+  end;
+
+  -- a withdrawn word that the fifo no longer holds, also one withdrawn on the edge that resets the fifo
+  held := !gate_open & (held | (presented & !(out_fifo & live)));
+  cover "presented word withdrawn by rst_buf_n" presented & !gate_open;
+  cover "word held across rst_buf_n" held & !held_before;
+
+  -- port registers
+  out_valid := gate_open & (presented | held_before | load_abort | load_word);
+  if load_word then
+    out_tag := word;
+    out_fifo := true;
+  elsif load_abort then
+    out_tag := abort_tag(out_record);
+    out_fifo := false;
+  elsif !out_valid & !held then
+    undefine out_tag;
+    undefine out_fifo;
+  end;
+  if !live & !isundefined(out_fifo) then
+    out_fifo := false;
+  end;
+  if !live then
+    cut := true;
+  else
+    cut := cut_after;
+  end;
+  block_open := block_after;
+  out_open := record_after;
+  stop_ack := ack_next;
+
+  -- synchronizers
+  output_write.seen := output_write.value;
+  buf_released := live & !core_reset_at_buf;
+  buf_live := !core_reset_at_buf & !power;
+  buf_gate := !buf_reset & !power;
+  core_reset_at_buf := core_reset | power;
   if out_valid then
     offered := out_tag;
   else
@@ -784,22 +896,26 @@ end;
 
 function quiet(): boolean;
 begin
-  return !core_reset & !host_reset & !buf_reset & host_clock & buf_clock
+  return !power & !core_reset & !host_reset & !buf_reset & host_clock & buf_clock
     & !core_reset_at_core & !core_reset_at_ctl & !core_reset_at_host & !core_reset_at_buf
-    & !host_reset_at_host & !host_reset_at_core & buf_gate
+    & !host_reset_at_host & !host_reset_at_core
+    & (ctl_live | !AXI_MASTER) & host_live & host_gate & buf_live & buf_gate
+    & host_released & host_aligned & buf_released & buf_aligned
     & host_record = 2 & isundefined(accepted) & isundefined(written1) & isundefined(written2)
     & input_read.value = commit_pointer & commit_stage2 = commit_pointer
     & input_read.seen = input_read.value
     & mode = RUN & reopen & reopen_at_host & !drop & stage_left = 0 & !core_open
     & output_read.value = output_write.value & output_write.seen = output_write.value
     & output_read.seen = output_read.value
-    & !out_valid & !cut & !out_open & !stop_request & !stop_ack & axi = AXI_IDLE;
+    & !out_valid & !held & !cut & !out_open & !stop_request & !stop_ack & isundefined(owed)
+    & axi = AXI_IDLE & !axi_ready & !axi_pending & !axi_valid;
 end;
 
--- power-up, all reset ports asserted
+-- power-up, the domain resets may be released before rst_power_n
 startstate "power-up"
 begin
   events := 0;
+  power := true;
   core_reset := true;
   host_reset := true;
   buf_reset := true;
@@ -811,7 +927,16 @@ begin
   core_reset_at_buf := true;
   host_reset_at_host := true;
   host_reset_at_core := true;
+
+  ctl_live := !AXI_MASTER;
+  host_live := false;
+  host_gate := false;
+  buf_live := false;
   buf_gate := false;
+  host_released := false;
+  host_aligned := false;
+  buf_released := false;
+  buf_aligned := false;
 
   host_record := 2 - RECORDS;
   host_beat := 0;
@@ -854,15 +979,20 @@ begin
   undefine out_record;
   block_open := false;
   cut := false;
+  held := false;
   stop_request := false;
   stop_ack := false;
 
   axi := AXI_IDLE;
+  axi_ready := false;
+  axi_pending := false;
+  axi_valid := false;
   undefine axi_error;
   undefine axi_wait;
   undefine axi_cut;
 
   undefine offered;
+  undefine owed;
   mid_block := false;
   for r: record_t do
     status[r] := UNSENT;
