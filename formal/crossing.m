@@ -826,6 +826,7 @@ begin
   else
     ack_next := gate_open & stop_request & !out_valid & !held & !block_open & !(cut & out_open);
     if ack_next then
+      assert !(cut & out_open) "stop acknowledged with an abort word owed";
       cover "stop acknowledged inside a record" !BUF_EVENTS | out_open;
     end;
   end;
