@@ -332,6 +332,16 @@ Both rings take every block and are released together, so the ring occupancy doe
      - clk_ctl runs through a core reset, and the reset reaches the AXI4-Lite side through a live flag
        and is applied on clk_ctl edges, so the outputs and the outstanding flags change only on them.
      - registers, with the interconnect sampling through its budget
+   * - 36
+     - The first form of the mend applied the core reset to the host side's write pointer only on a
+       clk_host edge, while the core side read the input FIFO whenever the pointers differed. With clk_host
+       stopped at a core reset the core read old words again, and a record that the reset had cut came out
+       a second time. On the same edge as a core reset, rst_buf_n withdrew a FIFO word that the reset
+       emptied from the FIFO (found by the bench and the crossing model on the mended RTL).
+     - serious
+     - The core side reads nothing until realigned, each side shows its release one edge after its pointer
+       has settled, and a word withdrawn on that edge is held.
+     - core_reset, buf_reset and the crossing model
 
 Figures recomputed and found to hold
 ------------------------------------

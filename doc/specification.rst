@@ -776,6 +776,8 @@ record flags, stop request and acknowledge, each reset) form a link protocol who
 rules are a main job of the block. Two Murphi models check it, and ``make model`` runs them with rumur
 outside CI, each configuration under five minutes at 4 threads. A message that a state does not expect is
 an error. The models check ownership, data, order and deadlock (every state can reach a quiet state).
+The whole crossing space is too large for the quiet-state search within five minutes, so that search runs
+in two narrower configurations, one with the core and buffer events and one with the core and host events.
 
 .. list-table::
    :header-rows: 1
@@ -785,25 +787,35 @@ an error. The models check ownership, data, order and deadlock (every state can 
      - states
      - time
    * - crossing
-     - data path of both FIFOs at a depth of 4, two records of 3 beats, every reset, stop and clock event
-       (at most 3 disruptive events a run)
-     - 8,470,436
-     - 140 s
+     - data path of both FIFOs at a depth of 4, two records of 3 beats, every reset, stop and clock event,
+       the domain resets meeting in any order (at most 3 disruptive events a run), without the quiet-state
+       search
+     - 57,842,354
+     - 218 s
+   * - crossing_east
+     - the same with core and buffer events only, rst_host_n at power-up only
+     - 5,819,119
+     - 133 s
+   * - crossing_west
+     - the same with core and host events only, at most 2 a run, rst_buf_n at power-up only
+     - 6,182,485
+     - 132 s
    * - crossing_ctl
      - AXI4-Lite port alone under the same events
-     - 154,516
-     - 2 s
+     - 1,898,648
+     - 43 s
    * - replay
      - guard, rings of 8 words, hold registers, output FIFO and stop acknowledge, cycle by cycle
      - 1,580,729
-     - 124 s
+     - 130 s
    * - replay_ring
      - the same with rings of 6 words, so that a ring fills and wraps
      - 919,817
-     - 67 s
+     - 73 s
 
-Each model was also run with single faults planted in a copy (18 in the crossing model, 7 in the replay
-model), and each fault was caught.
+Each model was also run with single faults planted in a copy (30 in the crossing model, 7 in the replay
+model), and each fault was caught. Power-up is the models' start state only, and each synchronizer is one
+stage in them.
 
 The models found these faults in the plan as first written, and the design follows the fix of each:
 
@@ -824,13 +836,20 @@ The models found these faults in the plan as first written, and the design follo
   arbitration differs from the model's (packer first on one port), so the model's pass does not carry over
   to it unchanged; the unit runs of the back end and the bench cover it.
 
+With the domain resets allowed to meet, the crossing model gives a counterexample for each of design
+review rows 29 to 31 under the older rules (a presented word lost when rst_buf_n follows a core reset, the
+record state cleared by two pulses during a stop, an AXI4-Lite access never answered). On the first form of
+the mend it found that a FIFO word withdrawn on the edge at which both resets take effect was lost, and that
+the core could read the input FIFO before the host side had taken the core reset (row 36).
+
 The models confirmed review fixes 2 and 3 (the older text fails, the fixed text passes) and found no
 fault in fixes 4 and 6 or in the three-edge window of a TLAST beat.
 
 They leave out the bit aligner and the control symbols, codeword sizes (the replay model bounds them at
 9 bits a cycle), record shapes other than one, TKEEP errors and the enable, metastability other than the
-commit pointer's old-or-new sample, more than three disruptive events a run, rst_core_n and rst_buf_n
-asserted together other than at power-up, and latency.
+commit pointer's old-or-new sample, more than three disruptive events a run (two in crossing_west), the
+quiet-state search with host and buffer events in one run, synchronizer depth, separate AXI4-Lite read
+and write channels, rst_power_n during operation, delays within a clock edge, and latency.
 
 Ports
 -----
