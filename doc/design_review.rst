@@ -287,7 +287,7 @@ Both rings take every block and are released together, so the ring occupancy doe
      - serious
      - Only rst_power_n clears the east port registers at once. rst_buf_n acts through the output gate
        whether or not rst_core_n is asserted.
-     - buf_reset and the crossing model
+     - buf_reset (+case=1a), core_reset (+case=1b) and the crossing model
    * - 30
      - After a core reset the presented word lives only in the output register. When rst_buf_n then closed
        the gate, the word was withdrawn and never presented again, so a record lost its last word or its
@@ -295,7 +295,7 @@ Both rings take every block and are released together, so the ring occupancy doe
      - serious
      - A withdrawn word that the FIFO no longer holds is held in the output register and presented again
        when the gate opens, then the abort word if the record is still open.
-     - buf_reset and the crossing model
+     - buf_reset (+case=1c) and the crossing model
    * - 31
      - The AXI4-Lite outstanding flags were cleared whenever the three resets' synchronizers were asserted
        together, which an unsampled rst_buf_n pulse during a stop, or a meeting of the domain resets in
@@ -323,7 +323,8 @@ Both rings take every block and are released together, so the ring occupancy doe
        two clears stepped the record-start count and a drop gave two abort words.
      - minor
      - The flag is cleared on an edge while the pointer gate is closed.
-     - host_reset
+     - host_reset (+case=6), which compares the abort count with rst_host_n 0.2 ns before and after the
+       edge; in a zero-delay run both clears land together, so it passes on the unmended RTL too
    * - 35
      - A core reset cleared the AXI4-Lite ready and response outputs asynchronously, with clk_ctl held.
        An interconnect that sampled them through its 6.5 ns path completed a handshake that the block
