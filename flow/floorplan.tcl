@@ -25,7 +25,8 @@ if {[llength $abc_buffers]} {
 # scan flops go in before the power grid, on which the swap is known to crash
 scan_swap
 
-# core from the measured cell area at the starting utilization, twice as wide as tall
+# core twice as wide as tall, with the height fixed in rows where the block's setup gives it,
+# else from the measured cell area at the starting utilization
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -39,8 +40,12 @@ foreach inst [[block] getInsts] {
 }
 # a height of four rows times the aspect lands the width on the site grid
 set height_step [expr {4 * $row_height}]
-set core_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
-set core_height [expr {round($core_height / $height_step) * $height_step}]
+if {[info exists core_rows]} {
+    set core_height [expr {$core_rows * $row_height}]
+} else {
+    set core_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
+    set core_height [expr {round($core_height / $height_step) * $height_step}]
+}
 set core_width [expr {$core_aspect * $core_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

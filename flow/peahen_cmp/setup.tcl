@@ -24,6 +24,9 @@ set tie_low {sg13g2_tielo L_LO}
 # floorplan
 set core_utilization 0.52
 set core_aspect 2.0
+# The outline was fixed at RTL freeze from the cell area then (2,086.56 x 1,043.28 um die), so later
+# logic raises the starting utilization instead of the outline.
+set core_rows 268
 set core_margin_y 15.12
 set core_margin_x 30.24
 set site CoreSite
