@@ -2,6 +2,8 @@
 
 set utilization_target 0.52
 set utilization_tolerance 0.01
+# the outline fixed at RTL freeze, which gave the target utilization then
+set outline_target {2086.56 1043.28}
 # run 003 routed clean at 57% with the tree, repair and diodes in
 set routed_utilization_max 0.70
 set aspect_tolerance 0.005
@@ -87,10 +89,14 @@ foreach inst [$floorplan getInsts] {
     }
 }
 set utilization [expr {$used / $core_area}]
-result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.2f%% of the core at the floorplan, target %.0f%% within %.0f points" \
+result utilization [expr {$utilization >= $utilization_target - $utilization_tolerance}] \
+    [format "%.2f%% of the core at the floorplan, at least %.0f%% less %.0f points, the target of RTL freeze" \
         [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 set die [$floorplan getDieArea]
+lassign $outline_target outline_width outline_height
+result outline [expr {abs([um [$die dx]] - $outline_width) < 0.01 && abs([um [$die dy]] - $outline_height) < 0.01}] \
+    [format "die %.2f x %.2f um, fixed at RTL freeze as %.2f x %.2f um" [um [$die dx]] [um [$die dy]] \
+        $outline_width $outline_height]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result die_aspect [expr {abs($aspect - 2.0) <= 2.0 * $aspect_tolerance}] [format "die %.2f x %.2f um, %.4f:1" [um [$die dx]] [um [$die dy]] $aspect]
 
