@@ -244,3 +244,12 @@ beside this table.
      - 0
      - 
      - forced Scheme 2 ECO with the head entry register, setup -0.127 ns by the flow, one open clock net
+   * - 026
+     - release 1.3 with the first form of the reset repairs, a new layout from an empty folder; routed, not the release
+     - 0.089 (sign-off, func, slow)
+     - 0
+     - 0.013 (sign-off, shift, fast)
+     - 0
+     - 0
+     - 833,517
+     - first new layout of release 1.3: an SRAM pin's slew miss, a die grown past the fixed outline, three faults of the mend
