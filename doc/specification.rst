@@ -791,27 +791,27 @@ in two narrower configurations, one with the core and buffer events and one with
        the domain resets meeting in any order (at most 3 disruptive events a run), without the quiet-state
        search
      - 57,842,354
-     - 218 s
+     - 221 s
    * - crossing_east
      - the same with core and buffer events only, rst_host_n at power-up only
      - 5,819,119
-     - 133 s
+     - 119 s
    * - crossing_west
      - the same with core and host events only, at most 2 a run, rst_buf_n at power-up only
      - 6,182,485
-     - 132 s
+     - 140 s
    * - crossing_ctl
      - AXI4-Lite port alone under the same events
      - 1,898,648
-     - 43 s
+     - 42 s
    * - replay
      - guard, rings of 8 words, hold registers, output FIFO and stop acknowledge, cycle by cycle
      - 1,580,729
-     - 130 s
+     - 131 s
    * - replay_ring
      - the same with rings of 6 words, so that a ring fills and wraps
      - 919,817
-     - 73 s
+     - 72 s
 
 Each model was also run with single faults planted in a copy (30 in the crossing model, 7 in the replay
 model), and each fault was caught. Power-up is the models' start state only, and each synchronizer is one

@@ -254,9 +254,9 @@ holds the core once the current entry and the queue reach 5, so behind an incomp
 short_records_bytes_per_1000_cycles 967 on release 1.2's RTL (63,689 bytes in 65,871 cycles), against the interface specification's one byte
 per cycle for every record of 16 bytes or more. Release 1.3's queue of 18 entries gives 1000.
 
-The mutant check passes, but five mutants survive the bench (`signoff` mutants, commit 71d86c1, the same
-five as at commit 9c3e11f). Run 009 examines each of them, and none can be caught by a test that the
-interface specification supports:
+The mutant check passes, but seven mutants survive the bench of release 1.3: the five of release 1.2
+(`signoff` mutants, commit 71d86c1, the same five as at commit 9c3e11f), which run 009 examines, and two
+in the power-up synchronizers. None can be caught by a test that the interface specification supports:
 
 - bit_packer hold_word without its reset: equivalent at the ports, since every path out of the hold
   registers names a slot pushed since the last core reset.
@@ -268,11 +268,32 @@ interface specification supports:
   AXI4-Lite ready outputs come one cycle sooner after a core reset. The interface specification
   (Clocks and Resets) leaves that cycle free, so no bench check can tell the two apart without asking
   more than the specification says.
+- u_out_fifo.u_core_live_sync.q without its reset, and u_rst_ctl_power_sync.first_stage stuck at 1: the
+  east side's live flag and the clk_ctl power-up reset leave power-up one clk_buf or clk_ctl edge sooner,
+  which moves the realignment and the first AXI4-Lite access after power-up by that edge. The interface
+  specification leaves the first edges after power-up free (Clocks), so the bench cannot tell them apart.
+  Found by reasoning over the RTL, not by a proof.
 
 The occupancy bound that the first four rest on is not proved. Run 010 tried it with SymbiYosys for about
 an hour (`make proof-occupancy`): no counterexample to 22 steps of BMC, but PDR reached only frame 15 and
 k-induction fails at depth 10 without the lemmas and stays open at depth 2 with them. The result is
 undecided, and those four survivors rest on run 009's argument and simulation.
+
+The test of the reset crossing at rst_host_n (`+test=host_reset +case=6`) compares the abort count with
+rst_host_n falling 0.2 ns before and after a clk_host edge. In a zero-delay run the two clears of
+rst_host_n land together, so the test also passes on the unmended RTL; the mend (the inside-record flag
+cleared on an edge) rests on the argument of the specification, section Resets, rule 4. The torn-pointer
+argument of the same section (the core reset reaches the east and west live flags ahead of the pointer
+that it clears through the core reset tree) rests on the structure of the reset tree and has not been
+timed as a constraint.
+
+The core reset now reaches the clk_ctl, clk_host and clk_buf sides on their third edge, so a core reset
+shorter than those edges still stops the ports for the realignment, and up to two more words of a cut
+record reach the buffer manager before its abort word (interface specification, Resets).
+
+Release 1.3's netlist has 32,043 logic cells by sign-off's count at a window depth of 320, against the
+estimate of about 31,000. A smaller window would come nearer, but the depth was not chosen again for this
+release, since the cases, the compression figures and the layout would all change with it.
 
 Setup margin now rests on the match window: the worst clk_core paths carry each byte from the unpacker to
 all 320 compare registers (+0.101 ns), and the match loop follows from +0.220 ns (run 016).
@@ -295,12 +316,11 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the same on the ECO's patched copy, the model's unit tests, the four-state check, the flow through global placement with its own checks, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the model's unit tests, the four-state check, the flow through global placement with its own checks, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make synth floorplan place cts route eco gds` | the flow, stage by stage, into build/flow; eco repairs the routed database one corner a session |
-| `make signoff` | the flow from a clean checkout to GDS, then the whole `signoff` run and the project's own checks, then `make eco-signoff` |
+| `make signoff` | the flow from a clean checkout to GDS, then the whole `signoff` run and the project's own checks |
 | `make model` | the two Murphi models of the crossing protocol and the replay pipeline (rumur, outside CI) |
-| `make handoff` | the ECO layout to GDS, then `make handoff-views` of it into build/handoff, with the ECO's sign-off folder and bench |
-| `make handoff-frozen` | release 1.2's flow to GDS and its views into build/handoff-release-1.2 |
+| `make handoff` | the flow to GDS, then `make handoff-views` of it into build/handoff |
 | `make handoff-views` | GDS, LEF abstract, netlists, Liberty and SPEF at the slow, typical and fast corners, SDC, regression result and manifest from the database in FLOW_DIR (build/flow unless given) and the sign-off output in SIGNOFF_DIR |
 | `make model-readback` | the Liberty model of each corner against the hand-off netlist with its SPEF, port by port, after `make handoff-views` |
 | `make slack-compare` | the flow's final slack against sign-off's on the 100 worst setup and hold endpoints of each mode and corner, after a sign-off run |
@@ -308,14 +328,11 @@ sign-off.
 | `make port-hold` | the worst hold slack at each signal port, one mode and corner a session, on the final database |
 | `make congestion REPORT_STAGE=cts` | a global route of a stage's database and a congestion heat map of each routing layer |
 | `make proof-occupancy` | the SymbiYosys attempt on the ring occupancy bound (outside CI) |
-| `make eco-copy eco-synth eco-changes` | the release 1.3 ECO's front end: patched copy, its synthesis by the frozen script, and the change list of cones that differ |
-| `make eco-layout eco-layout-gds` | the layout ECO on the frozen final database, into build/force_scheme2/layout (ECO_ROUNDS names its repair rounds) |
-| `make eco-bounds` | the bounds of the ECO's cells_added, cells_removed and nets_rerouted from the change list |
-| `make eco-image` | the ECO's cells drawn over its layout (final_eco.png) |
-| `python3 eco/force_scheme2/frozen_except.py` | the `[frozen]` except list of the ECO's configuration from the layout ECO's lists of removed cells and new leaves |
 | `python3 scripts/lef_compare.py A.lef B.lef` | two LEF abstracts compared pin by pin with their obstructions, pin order aside |
-| `make eco-bench` | lock, design, bench, coverage and mutants of the patched copy through `signoff` (in `make ci`) |
-| `make eco-signoff` | the ECO, its whole `signoff` run and the project's own checks on its layout (part of `make signoff`) |
+
+The layout ECO of the forced Scheme 2 change on release 1.2's database (eco/force_scheme2/, with
+signoff/peahen_cmp-force_scheme2.toml and designs/) is no longer built: its make rules (`make eco-bench`,
+`eco-layout-gds`, `eco-signoff` and the rest) run at commit 53a00b8, where rtl/ still holds release 1.2.
 
 A stage is redone only when the content of its inputs or its command changes, so a target that builds on
 a stage (congestion, reports, check-floorplan, delay-cells) must be given the flow's NUM_CORES, or it rebuilds the
@@ -333,8 +350,8 @@ to a cache folder.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | synthesis and OpenROAD scripts, per-block setup, floorplan, power grid and clock files |
 | scripts/ | the project's own checks, and generators of the regression report, manifest, pin and path tables |
-| signoff/ | the sign-off configurations (the frozen design and the ECO), the locked limits and the open items |
-| eco/force_scheme2/ | the release 1.3 ECO: RTL, model and bench patches, the change list generator, the layout ECO script and their make rules |
-| designs/ | the design description of the ECO's patched copy |
+| signoff/ | the sign-off configuration, the locked limits, the open items, and the configuration of the forced Scheme 2 ECO of commit 53a00b8 |
+| eco/force_scheme2/ | the forced Scheme 2 ECO of commit 53a00b8: patches, change list generator, layout ECO script and make rules, outside the build |
+| designs/ | the design description of that ECO's patched copy |
 | doc/ | specification, interface specification, integration notes and design review |
 | runs/ | the table of runs and a record of each run that decided something |
