@@ -241,8 +241,7 @@ Pins
 ----
 
 Signal pins are 0.3 um wide and lie on Metal3 on the west and east edges and on Metal4 on the north and
-south edges. The table is written by scripts/pin_table.py from the LEF abstract of run 012, and is the
-same from those of runs 016 and 018. A bus gives the span from its lowest to its highest bit, in bus order.
+south edges. The table is written by scripts/pin_table.py from the LEF abstract of run 027. A bus gives the span from its lowest to its highest bit, in bus order.
 
 .. list-table::
    :header-rows: 1
@@ -256,12 +255,12 @@ same from those of runs 016 and 018. A bus gives the span from its lowest to its
      - output
      - north
      - Metal4
-     - x 1776.96 to 1780.32
+     - x 1779.36 to 1783.20
    * - s_axil_rresp (2 bits)
      - output
      - north
      - Metal4
-     - x 1903.68 to 1907.04
+     - x 1905.12 to 1908.48
    * - scan_out (20 bits)
      - output
      - south
@@ -342,31 +341,36 @@ same from those of runs 016 and 018. A bus gives the span from its lowest to its
      - west
      - Metal3
      - y 534.66
+   * - rst_power_n
+     - input
+     - north
+     - Metal4
+     - x 1702.56
    * - s_axil_araddr (8 bits)
      - input
      - north
      - Metal4
-     - x 1703.04 to 1727.52
+     - x 1706.40 to 1730.88
    * - s_axil_arready
      - output
      - north
      - Metal4
-     - x 1730.88
+     - x 1734.24
    * - s_axil_arvalid
      - input
      - north
      - Metal4
-     - x 1734.72
+     - x 1737.60
    * - s_axil_awaddr (8 bits)
      - input
      - north
      - Metal4
-     - x 1738.08 to 1762.56
+     - x 1740.96 to 1765.44
    * - s_axil_awready
      - output
      - north
      - Metal4
-     - x 1766.40
+     - x 1768.80
    * - s_axil_wready
      - output
      - north
@@ -376,32 +380,32 @@ same from those of runs 016 and 018. A bus gives the span from its lowest to its
      - input
      - north
      - Metal4
-     - x 1769.76
+     - x 1772.64
    * - s_axil_bready
      - input
      - north
      - Metal4
-     - x 1773.12
+     - x 1776.00
    * - s_axil_bvalid
      - output
      - north
      - Metal4
-     - x 1783.68
+     - x 1786.56
    * - s_axil_rready
      - input
      - north
      - Metal4
-     - x 1900.32
+     - x 1901.76
    * - s_axil_rvalid
      - output
      - north
      - Metal4
-     - x 1910.88
+     - x 1911.84
    * - s_axil_wdata (32 bits)
      - input
      - north
      - Metal4
-     - x 1914.24 to 2023.20
+     - x 1915.68 to 2023.68
    * - s_axil_wstrb (4 bits)
      - input
      - north
@@ -411,7 +415,7 @@ same from those of runs 016 and 018. A bus gives the span from its lowest to its
      - input
      - north
      - Metal4
-     - x 2044.32
+     - x 2044.80
    * - s_axis_tdata (32 bits)
      - input
      - west
@@ -456,7 +460,7 @@ same from those of runs 016 and 018. A bus gives the span from its lowest to its
      - output
      - north
      - Metal4
-     - x 1787.52 to 1896.48
+     - x 1789.92 to 1897.92
    * - m_axis_tdata (32 bits)
      - output
      - east

@@ -1084,7 +1084,7 @@ to 025).
      - 6,271
    * - synthesized cells
      - 32,965
-     - 35,009
+     - 35,116
 
 The chains' new flops are the queue's 260, the head entry's 38, the 5 of its head pointer and the 3 of its
 wider tail and count, the 4 that carry the forced scheme (``ctrl_force_scheme2`` on clk_ctl,

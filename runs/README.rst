@@ -253,3 +253,12 @@ beside this table.
      - 0
      - 833,517
      - first new layout of release 1.3: an SRAM pin's slew miss, a die grown past the fixed outline, three faults of the mend
+   * - 027
+     - release 1.3 with the reset repairs in their final form, a new layout from an empty folder; signed off
+     - 0.132 (sign-off, func, slow)
+     - 0
+     - 0.013 (sign-off, shift, fast)
+     - 0
+     - 0
+     - 830,411
+     - release 1.3: SIGNOFF PASS, 30 passed, regression 8 of 8 stops runs on the final netlist

@@ -7,154 +7,100 @@ smaller encoded form, and sends the concatenated blocks to the buffer manager as
 clk_buf (100 MHz). Registers are reached over AXI4-Lite on clk_ctl, which the block divides from clk_core.
 It is one flat level, `peahen_cmp`, in IHP SG13G2 with six of the kit's SRAMs and a 320-byte match window.
 
-![floorplan of the release 1.2 layout (run 018): SRAMs, match window region and pin edges](runs/layout.png)
+![layout of release 1.3 (run 027): SRAMs, match window region and pin edges](runs/layout.png)
 
 ## Status
 
-Release 1.2 (below) is the signed-off layout. Release 1.3 adds CTRL.FORCE_SCHEME2, which commits every
-block of a record in Scheme 2, and a deeper entry queue in the expansion guard, as a functional ECO on the
-release 1.2 layout. Its function passes, and its layout is routed with no start cell moved (run 025), but
-it is not signed off: setup misses at the slow corner and nets_rerouted misses its bound (section
-Release 1.3, functional ECO).
+Release 1.3 is the layout of run 027: release 1.2's design with CTRL.FORCE_SCHEME2 (every block of a
+record committed in Scheme 2) and a deeper entry queue in the expansion guard, and the repairs of the
+reset crossings at the stream and register ports, with a new power-up reset port, rst_power_n. The new
+port rules out a functional ECO, whose frozen table keeps the ports, so the flow lays release 1.3 out anew
+from its own RTL, in the outline fixed at RTL freeze. Figures below are from run 027, built by `make gds
+NUM_CORES=8` from an empty build folder at commit dec7a52, and its sign-off.
 
-Release 1.2 is signed off on the specified grid: `signoff run signoff/peahen_cmp.toml --record` ends in `SIGNOFF PASS
-peahen_cmp: 30 passed; not applicable: frozen, rebuilt, levels, record` on the layout of run 018, built by
-the flow at commit 3c33085 from the RTL at commit 71d86c1 with the locked bench, and `--release` on it in
-`SIGNOFF PASS peahen_cmp: 31 passed`, with the record check at 20 of 20. signoff/pending holds no row of peahen_cmp. The
-figures are in runs/signoff.csv. Setup is met by 0.101 ns and hold by 0.021 ns, in both modes at every
-corner. The project's own checks (scan flush through all 20 chains, clock insertion and skew, the
-four-state run, the clock-trunk spacing, and the floorplan and scan check) pass on the same layout.
-
-Builds of the flow repeat byte for byte: three builds of release 1.1's flow, one of them a clone with an
-empty build folder, gave the same databases at every stage (runs 016 and 017), and a clone of release
-1.2's flow with an empty build folder gave run 018's final database, DEF, netlist and GDS (run 018).
-The step that made earlier builds differ was the placer's mirroring pass, which gave different results
-from one database in different sessions (run 015). The flow's final timing agrees with sign-off's on
-every endpoint compared (0.00 ps on the 100 worst setup and hold endpoints of each mode and corner, `make
-slack-compare`, run 018), after two fixes: each corner's SPEF is scaled from the extraction (the fast one
-had been 0.786 of nominal in place of 0.88), and every session loads its parasitics before the
-constraints, which measure the clock tree for the virtual clocks.
-
-Hold is repaired one corner a session for the ports and for the paths between clk_core and clk_ctl, and
-with both corners loaded only between registers of one clock, where the corners' latencies do not mix.
-After the last ECO round, the flow trims the delay cells on port paths: each is timed without it and as
-each lighter delay cell, in both modes at both corners, and is taken out or made lighter where 20 ps of
-hold remain (specification, Timing repair). Of run 016's 80 port-path cells, 36 were taken out and 42
-made lighter; by the trim's estimate, each of the 44 that stay would leave negative hold slack without
-it. The final netlist holds 548 delay cells and hold buffers (8,872 um2), against 584 in run 016 and
-1,146 in run 012. The Liberty model of each corner (slow, typical and fast) has an arc for every timed
-signal port, the AXI4-Lite ports and interrupts against clk_core, and `make model-readback` finds every
-port of the layout within 20 ps of the netlist with its SPEF or listed with its cause (runs 018 and 019).
-
-Open: the known weaknesses below. Two port cells (s_axil_rdata[0] and [5]) stay the heaviest delay cell,
-where the next lighter one was estimated to leave 10.4 and 19.6 ps of hold slack, under the trim's 20 ps
-margin (run 018). The trim covers the port paths only: the 504 delay cells between registers, at macro
-pins and on the crossings keep the repair margin of 50 ps and were not timed without it.
-
-## Release 1.3, functional ECO (open, not signed off)
-
-The frozen design is unchanged: rtl/, constraints/, model/, tb/ and tests/cases/ are those of release 1.2,
-and `make gds` from a clean clone gives run 018's final.odb (sha256 93936ee66c48...) byte for byte (runs
-020, 023 and 024). Release 1.2 stays the frozen base that still builds, and its own sign-off is unchanged.
-The change is three patches in eco/force_scheme2/ (RTL, model, bench), which `make eco-copy` applies to a
-copy in build/force_scheme2/src, and the layout ECO `make eco-layout-gds`, a script on release 1.2's
-database. It has its own sign-off configuration, `signoff/peahen_cmp-force_scheme2.toml`, with the locked
-limits, a `[frozen]` table and goals on the new figures.
-
-The ECO's layout is run 025 (RTL patch and ECO scripts of commit 5123cd8, with the default rounds; final
-database after one mend session, see below), shown in runs/025_eco_cells.png. Against run 023 it clocks
-new flops only from register-tree leaves at the trees' leaf depth (clk_core skew back to 0.390 ns), routes
-again the nets of diodes that an antenna round moves, reads hold into start flops whose clock leaf took
-new loads, and holds the queue's head entry in a register of its own (specification, sections Entry queue
-and Functional ECO of release 1.3). Its final database has one open clock net (below), and its sign-off (`signoff run signoff/peahen_cmp-force_scheme2.toml --record`) fails: routing, lvs and parasitics on that net, antenna on ctrl_enable (ratio 1,100 on Metal3), frozen on one except entry (ANTENNA_54) that matches no change, and setup open at -0.127 ns; hold and the function checks pass (runs/025_eco_head_entry.rst). Release 1.3 is not signed off.
-
-`make signoff` from a clean clone of commit c7b4a2c (run 024's scripts), with an empty build/ and HOME and
-an environment of PATH, HOME, TMPDIR and the tool paths only, ran as a whole for the first time: it built
-the frozen design to run 018's final.odb, signed it off (`SIGNOFF PASS peahen_cmp: 30 passed`, lock not
-applicable outside the project's folder) with the project's own checks passing, then built the ECO to
-run 024's final.odb byte for byte (sha256 710f310934f9..., the same as the build in the project's folder)
-and ended in `SIGNOFF FAIL peahen_cmp-force_scheme2 (not signed off): 27 passed; failed: antenna; open:
-slack, goals`, where antenna failed only because its pending row had nothing left under it (the row is
-now removed), in 16,189 s (4 h 30 min, sharing the cores with runs 024 and 025) (run 024).
+`signoff run signoff/peahen_cmp.toml --record` on run 027's layout ends in `SIGNOFF PASS peahen_cmp: 30
+passed; not applicable: frozen, rebuilt, levels, record`, with its 20 figures in runs/signoff.csv. Setup is
+met by 0.132 ns and hold by 0.013 ns, in both modes at every corner. The project's own checks (scan flush
+through all 20 chains, clock insertion and skew, the four-state run, the clock-trunk spacing, and the
+floorplan and scan check) pass on the same layout. signoff/pending holds no row.
 
 Closed:
 
-- Function of the patched RTL (head entry included): lock, design, bench (the 12 runs of the main bench
-  and the five second-seed runs of the extra bench), coverage (lines 99.4%, branches 99.3%) and mutants
-  (the same five survivors as release 1.2, Known weaknesses) pass in `make eco-bench`. Figures:
-  bytes_per_1000_cycles 1000, forced_bytes_per_1000_cycles 1000, short_records_bytes_per_1000_cycles
-  1000, block_latency_cycles 9.
-- Each new run fails on a planted fault of the RTL: the decision not forced (all five new runs), the bit
-  sampled per block (force_switch), a core reset that keeps the bit and a host reset that clears it
-  (force_resets, force_stops). With the queue back at 8 entries the short-record figure falls to 950, which
-  the goal of 1000 fails.
-- The model's unit tests pass in the patched copy, and the patched generator writes the 21 frozen case
-  files byte for byte.
-- The change list (`make eco-changes`) names 512 registers whose cones changed, 310 new registers, 3
-  removed and 4,992 gates to copy; cells_added, cells_removed and nets_rerouted have bounds of 7,079,
-  3,419 and 19,828 (specification, Functional ECO of release 1.3).
-- The ECO repeats: run 024's database was built twice from empty folders, in the project's folder and in
-  the clean clone, with the same final.odb byte for byte (sha256 710f310934f9...).
-- Clock insertion and skew (check_clocks) pass on runs 024 and 025; run 023's failure came from a new flop
-  on a macro tree's leaf and from new leaf buffers above the leaf depth.
-- Antenna: no net breaks the rule on runs 024 (sign-off in the clean clone) and 025 (flow check); the
-  diodes that an antenna round moves to fill have their nets routed again in a session of their own.
-- The new clk_ctl to clk_core path ends at the unpacker and is timed with no exception (run 025: setup
-  4.743 ns and hold 1.573 ns at the slow corner, hold 0.284 ns at the fast corner in shift, the registers
-  518.7 um apart).
-- The ECO's LEF abstract lists its pins in release 1.2's order (`make handoff` writes the order from the
-  start database), and written so from run 024's database it is release 1.2's LEF byte for byte (sha256
-  195287cf02ad..., the LEF written again from run 018's database).
-- The regression report counts the stops and force_stops runs and fails below 8 of them on the final
-  netlist (seen to fail with 4); run 023's hand-off passed it with 8 stops runs, 320 clk_buf stops and 320
-  link drops.
-
-Targets of release 1.3, from run 024's sign-off in the clean clone and run 025's flow reports:
-
-| target | limit | run 024 (sign-off) | run 025 (flow) |
-|---|---|---|---|
-| setup slack, both modes, every corner | 0 ns at least | -0.431 ns (func, slow) | -0.127 ns (func, slow) |
-| hold slack, both modes, every corner | 0 ns at least | -0.0016 ns (shift, fast) | 0.014 ns (shift, fast) |
-| forced_bytes_per_1000_cycles | 1000 | 1000 | 1000 (eco-bench) |
-| short_records_bytes_per_1000_cycles | 1000 | 1000 | 1000 (eco-bench) |
-| block_latency_cycles | 11 at most | 9 | 9 (eco-bench) |
-| start cells moved | 0 | 0 | 0 (apply step) |
-| cells added, removed | 6,671 and 3,421 at most (run 024), 7,079 and 3,419 (run 025) | within | 5,577 and 2,691 at the apply step |
-| nets rerouted | 18,897 (run 024), 19,828 (run 025) at most | 36,468, missed | every signal net, missed |
-| clk_core skew, slow (check_clocks) | 0.5 ns at most | 0.392 ns | 0.390 ns |
-| flops a scan chain | 400 at most | 400 | 400 |
+- Function: lock, design, bench (the 12 runs of the main bench and the 5 of the extra bench), coverage
+  (lines 99.4%, branches 99.3%), mutants (27 of 30 caught over all modules and 16 of 20 in control
+  logic, the seven survivors of Known weaknesses) and gatesim (24 of 24 on the synthesized and the final netlists) pass in
+  the sign-off run. Figures: bytes_per_1000_cycles 1000, forced_bytes_per_1000_cycles 1000,
+  short_records_bytes_per_1000_cycles 1000, block_latency_cycles 9.
+- Hand-off: `make handoff-views HANDOFF_RUN=027` writes the 13 views (LEF sha256 d0dcdbcbb66d...), and the
+  regression result reads 8 stops runs on the final netlist, each with 40 clk_buf stops and 40 link drops
+  in 22,319 to 23,237 clk_core cycles, no block lost, repeated or corrupt. `make model-readback` passes at
+  the slow, typical and fast corners (run 027). The LEF differs from release 1.2's by the new pin, and the
+  north pins moved to make room for it (integration notes, Pins).
+- `make model` passes every configuration of both Murphi models, the crossing model now with the domain
+  resets meeting in any order.
 
 Open:
 
-- Setup: run 024 misses by 0.431 ns on the queue head's select into ``current``; run 025 holds the head
-  entry in a register and its flow report misses by 0.127 ns on the byte fan-out from the unpacker to the
-  match window, through a weak fan-out buffer that the ECO's repair put on a start net; the new paths
-  miss by 0.019 ns. The last setup round, eco_final, could not be completed in run 025: its antenna round
-  could not legalize a diode inside an exclusive region, and the sessions after that failure stopped
-  (read_db crashed on the database twice, then the diode's placement failed); it is left out of the
-  default rounds. signoff/pending.
-- Run 025's final database has one open clock net, ``clknet_leaf_91_clk_core_regs``: the eco_shift hold
-  round gave a start flop (``u_ctl_regs.expanded[5]``) a delay cell and routed every net of that flop
-  again, its clock net included, which the incremental route left without wires; a mend session did not
-  route it either. The project's floorplan and scan check fails on it, and sign-off's routing checks
-  are expected to.
-- nets_rerouted misses its bound: the detailed router did not converge with only the changed nets
-  rerouted (run 022), so every signal net is routed again; signoff/pending.
-- Run 025 was built through six stops and resumes with the scripts of commits 082147b to 5123cd8;
-  the final scripts have not rebuilt it from an empty folder, so its repeat is not shown (run 024's is).
-- Hand-off views (`make handoff`), `make model-readback` and the regression on the ECO netlist were not
-  run on runs 024 or 025; the last ones are run 023's (model-readback failed there on rst_host_n, 41.5 ps
-  against the 40 ps listed).
-- `--release` was not run, since the ECO is not signed off.
-- The registers run of the patched bench writes 0xFFFFFFFD to CTRL where the frozen run wrote all ones,
-  since all ones now sets FORCE_SCHEME2; the write of all ones and its read of 3 moved to force_switch.
-- Sign-off allows twelve runs per bench, so the five second-seed runs stand in an extra bench, which
-  counts for coverage and mutants but not for the bench check or at a release; gatesim does not simulate
-  it, so the ECO's final netlist has 4 runs of the stops test itself against release 1.2's 8.
+- `signoff run --release` has not been run on run 027, and `make signoff` has not been run from a clean
+  clone for release 1.3, so its repeat from an empty folder is not shown: run 027 is one build.
+- The known weaknesses below.
 
-`make ci`, the test command, passes through `.ci/run` from a fresh clone of commit 0e72878 with an empty HOME
-and an empty environment but PATH (9 of 9 steps, 10 minutes 47 seconds at 8 threads), with the ECO's function
-checks as its third step.
+`make ci`, the test command, passes through `.ci/run` from a fresh clone of commit dec7a52 (the RTL, bench,
+constraints, flow and checks of run 027) with an empty HOME and an environment of PATH,
+HOME, TMPDIR and the tool paths only (8 of 8 steps, 17 minutes 14 seconds at 4 threads).
+
+## Release 1.3
+
+### Reset crossings
+
+The core reset reached the clk_ctl, clk_host and clk_buf sides asynchronously, so the AXI4-Lite
+outputs, s_axis_tready and the registers that feed the east port registers changed between the
+neighbours' edges, and a neighbour and the block could count one handshake differently. The east side
+also formed "both resets asserted" from two clk_buf synchronizers, and the AXI4-Lite outstanding flags
+were cleared by any coincidence of the three domain resets, as if at power-up. Release 1.3:
+
+- adds rst_power_n, the only reset that clears the outstanding flags, the clk_ctl divider and the east
+  side's port registers, block and record state and buf_stop_ack;
+- takes the core reset into the clk_ctl, clk_host and clk_buf sides through a further synchronizer each
+  and applies it there on the third edge of their clock, so every port output changes only on its own
+  clock's edges; clk_ctl and ctl_phase run through a core reset;
+- holds a word that rst_buf_n withdraws when the output FIFO no longer has it, and presents it again after
+  the release;
+- clears the host side's inside-record flag on an edge;
+- reads the input FIFO only once realigned.
+
+The interface specification (Resets, Buffer stop handshake, Registers), the integration notes (Resets,
+ctl_phase, Buffer stop handshake) and the specification (Resets, Protocol model, Release 1.3 layout) state
+the result, and design review rows 29 to 36 list each case. Each case of the reset crossings has a test in
+the bench's runs (`+case=1a` to `+case=7` runs one alone): a neighbour model that samples the port through
+its path budget (2.5 ns for the host, 5.0 ns for the buffer manager, 6.5 ns for the interconnect), and for
+a reset near an edge a run with the reset 0.2 ns before and one 0.2 ns after the edge, whose port values
+after the edge must agree. Every case but case 6 fails on release 1.3's unmended RTL (commit a6524f7) and
+all pass on the mended one; case 6 passes on both (Known weaknesses). The crossing model now lets the domain
+resets meet, and gives a counterexample for cases 1 to 3 under the old rules.
+
+### Forced Scheme 2 and the ECO that preceded this layout
+
+CTRL.FORCE_SCHEME2 and the entry queue were first made as a functional ECO on release 1.2's layout (runs
+021 to 025), whose patches, layout ECO script and sign-off configuration stay in eco/force_scheme2/ and
+signoff/ and run at commit 53a00b8. That ECO was never signed off: its best layout (run 025) missed setup
+by 0.127 ns, left one clock net open and needed every signal net rerouted. Release 1.3 folds the patches
+into rtl/, model/, the bench and the case generator. The main bench holds the seven first-seed runs and
+the five forced runs (twelve, the most that sign-off allows), and the five second-seed runs stand in an
+extra bench, which counts for coverage and mutants but not for the bench check or at a release.
+
+Targets of release 1.3 (run 027):
+
+| target | limit | run 027 |
+|---|---|---|
+| setup slack, both modes, every corner | 0 ns at least | 0.132 ns (func, slow) |
+| hold slack, both modes, every corner | 0 ns at least | 0.013 ns (shift, fast) |
+| bytes_per_1000_cycles, forced and short records included | 1000 | 1000, 1000, 1000 |
+| block_latency_cycles | 11 at most | 9 |
+| clk_core skew, slow (check_clocks) | 0.5 ns at most | 0.385 ns |
+| flops a scan chain | 400 at most | 392 |
+| die | 2,086.56 x 1,043.28 um, fixed at RTL freeze | 2,086.56 x 1,043.28 um (54.08% starting utilization) |
+| stop and restart regression on the final netlist | 8 runs of 40 and 40 | 8, no block lost, repeated or corrupt |
 
 ## Release 1.2
 
@@ -227,23 +173,23 @@ address (commit 71d86c1, 30,149 cells by sign-off's count, for the worst path of
 
 ## Targets
 
-Figures come from the release 1.2 layout of run 018 (flow commit 3c33085, RTL 71d86c1).
+Figures come from the release 1.3 layout of run 027 (commit dec7a52) and its sign-off.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 137.5 MHz, setup at slow (1.08 V, 125 C) with 5% OCV | met, WNS +0.101 ns | run 018 sign-off |
-| hold | slow and fast, both modes | met, +0.021 ns | run 018 sign-off |
-| recovery and removal | every asynchronously reset flop, both corners | met in both modes | run 018 sign-off |
-| clock insertion | 2.7 ns at most | 1.473 ns (clk_core, slow) | run 018 check_clocks |
-| skew | 0.5 ns clk_core, 0.6 ns others | 0.392 ns clk_core, 0.239 ns clk_host, 0.023 ns clk_buf, 0.002 ns clk_ctl (slow) | run 018 check_clocks |
-| latency | 11 core cycles at most | 9 (bench figure block_latency_cycles) | run 018 bench |
-| throughput | one byte per core cycle | 1000 bytes per 1000 cycles | run 018 bench |
-| outline | 2:1 at 52% starting utilization | core 2,026.08 x 1,013.04 um at 51.9%, die 2,086.56 x 1,043.28 um | run 004 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with Metal5 as top layer; Metal5 straps and TopMetal1 stripes, held by check_floorplan | run 018 |
-| static IR drop | 3% per rail | VDD 1.33 mV (0.11%), VSS 1.20 mV (0.10%), ideal supplies over the TopMetal1 pins | run 018 sign-off |
-| stop and restart regression | 40 clk_buf stops and 40 host drops under 50,000 cycles, RTL and final netlist | 40 and 40 in at most 23,073 cycles, no block lost, repeated or corrupt, on RTL and on the routed netlist | run 018 |
-| cells | about 31,000 | 30,149 (sign-off count), 32,965 with ABC buffers | run 018 sign-off |
-| DRC and LVS | clean, no waiver | both pass (KLayout deck without density rules) | run 018 sign-off |
+| clock | 137.5 MHz, setup at slow (1.08 V, 125 C) with 5% OCV | met, WNS +0.132 ns | run 027 sign-off |
+| hold | slow and fast, both modes | met, +0.013 ns | run 027 sign-off |
+| recovery and removal | every asynchronously reset flop, both corners | met in both modes | run 027 sign-off |
+| clock insertion | 2.7 ns at most | 1.467 ns (clk_core, slow) | run 027 check_clocks |
+| skew | 0.5 ns clk_core, 0.6 ns others | 0.385 ns clk_core, 0.239 ns clk_host, 0.062 ns clk_buf, 0.001 ns clk_ctl (slow) | run 027 check_clocks |
+| latency | 11 core cycles at most | 9 (bench figure block_latency_cycles) | run 027 bench |
+| throughput | one byte per core cycle | 1000 bytes per 1000 cycles, forced and short records included | run 027 bench |
+| outline | 2:1 at 52% starting utilization, fixed at RTL freeze | die 2,086.56 x 1,043.28 um as fixed at RTL freeze (51.9% then, run 004), 54.08% starting utilization with release 1.3's logic | run 027 check_floorplan |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with Metal5 as top layer; Metal5 straps and TopMetal1 stripes, held by check_floorplan | run 027 |
+| static IR drop | 3% per rail | 1.33 mV (0.11%) worst rail, ideal supplies over the TopMetal1 pins | run 027 sign-off |
+| stop and restart regression | 40 clk_buf stops and 40 host drops under 50,000 cycles, RTL and final netlist | 40 and 40 in at most 23,237 cycles, no block lost, repeated or corrupt, on RTL and on the routed netlist (8 runs) | run 027 |
+| cells | about 31,000 | 32,139 (sign-off count), 35,116 with ABC buffers | run 027 sign-off |
+| DRC and LVS | clean, no waiver | both pass (KLayout deck without density rules) | run 027 sign-off |
 
 ## Known weaknesses
 
@@ -291,12 +237,12 @@ The core reset now reaches the clk_ctl, clk_host and clk_buf sides on their thir
 shorter than those edges still stops the ports for the realignment, and up to two more words of a cut
 record reach the buffer manager before its abort word (interface specification, Resets).
 
-Release 1.3's netlist has 32,043 logic cells by sign-off's count at a window depth of 320, against the
+Release 1.3's netlist has 32,139 logic cells by sign-off's count at a window depth of 320, against the
 estimate of about 31,000. A smaller window would come nearer, but the depth was not chosen again for this
 release, since the cases, the compression figures and the layout would all change with it.
 
 Setup margin now rests on the match window: the worst clk_core paths carry each byte from the unpacker to
-all 320 compare registers (+0.101 ns), and the match loop follows from +0.220 ns (run 016).
+the compare registers (+0.132 ns, run 027).
 
 The timing model is pessimistic by up to 0.182 ns on ctl_phase and up to 0.151 ns on the scan outputs,
 whose budgets count from a register inside the block, since a model cannot credit the clock tree that the
