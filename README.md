@@ -53,13 +53,10 @@ HOME, TMPDIR and the tool paths only (8 of 8 steps, 17 minutes 14 seconds at 4 t
 
 ### Reset crossings
 
-The core reset reached the clk_ctl, clk_host and clk_buf sides asynchronously, so the AXI4-Lite
-outputs, s_axis_tready and the registers that feed the east port registers changed between the
-neighbours' edges, and a neighbour and the block could count one handshake differently. The east side
-also formed "both resets asserted" from two clk_buf synchronizers, and the AXI4-Lite outstanding flags
-were cleared by any coincidence of the three domain resets, as if at power-up. Release 1.3:
+Release 1.3 makes every reset crossing at the stream and register ports act on the neighbour's clock
+edges. It:
 
-- adds rst_power_n, the only reset that clears the outstanding flags, the clk_ctl divider and the east
+- adds rst_power_n, the only reset that clears the AXI4-Lite outstanding flags, the clk_ctl divider and the east
   side's port registers, block and record state and buf_stop_ack;
 - takes the core reset into the clk_ctl, clk_host and clk_buf sides through a further synchronizer each
   and applies it there on the third edge of their clock, so every port output changes only on its own
