@@ -81,5 +81,10 @@ and fast corners (227 ports, 299 slacks within 20 ps, 23 listed).
      - 2,116.80 x 1,058.40
      - 2,086.56 x 1,043.28
 
-Not run: a second build for the repeat, ``make signoff`` from a clean clone, ``--release``, and the
-flow-to-sign-off slack comparison.
+``signoff run signoff/peahen_cmp.toml --release -j 12`` on the same layout, after the record was
+committed::
+
+   SIGNOFF PASS peahen_cmp: 31 passed; not applicable: frozen, rebuilt, levels
+
+Not run: a second build for the repeat, ``make signoff`` from a clean clone, and the flow-to-sign-off
+slack comparison.

@@ -22,7 +22,9 @@ NUM_CORES=8` from an empty build folder at commit dec7a52, and its sign-off.
 passed; not applicable: frozen, rebuilt, levels, record`, with its 20 figures in runs/signoff.csv. Setup is
 met by 0.132 ns and hold by 0.013 ns, in both modes at every corner. The project's own checks (scan flush
 through all 20 chains, clock insertion and skew, the four-state run, the clock-trunk spacing, and the
-floorplan and scan check) pass on the same layout. signoff/pending holds no row.
+floorplan and scan check) pass on the same layout. `signoff run signoff/peahen_cmp.toml --release` on the
+same layout ends in `SIGNOFF PASS peahen_cmp: 31 passed; not applicable: frozen, rebuilt, levels`, with
+the record check at 20 of 20. signoff/pending holds no row. Release 1.3 is signed off.
 
 Closed:
 
@@ -41,8 +43,8 @@ Closed:
 
 Open:
 
-- `signoff run --release` has not been run on run 027, and `make signoff` has not been run from a clean
-  clone for release 1.3, so its repeat from an empty folder is not shown: run 027 is one build.
+- `make signoff` has not been run from a clean clone for release 1.3, so its repeat from an empty folder
+  is not shown: run 027 is one build.
 - The known weaknesses below.
 
 `make ci`, the test command, passes through `.ci/run` from a fresh clone of commit dec7a52 (the RTL, bench,
