@@ -24,7 +24,7 @@ met by 0.132 ns and hold by 0.013 ns, in both modes at every corner. The project
 through all 20 chains, clock insertion and skew, the four-state run, the clock-trunk spacing, and the
 floorplan and scan check) pass on the same layout. `signoff run signoff/peahen_cmp.toml --release` on the
 same layout ends in `SIGNOFF PASS peahen_cmp: 31 passed; not applicable: frozen, rebuilt, levels`, with
-the record check at 20 of 20. signoff/pending holds no row. Release 1.3 is signed off.
+the record check at 22 of 22. signoff/pending holds no row. Release 1.3 is signed off.
 
 Closed:
 
