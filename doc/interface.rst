@@ -414,8 +414,10 @@ Buffer stop handshake
 buf_stop_req and buf_stop_ack are levels on clk_buf. buf_stop_ack rises on the first rising edge of clk_buf
 at which buf_stop_req is high, rst_buf_n is released, m_axis_tvalid is low, and no block is partly
 transferred (the last word transferred carried TLAST, or nothing has been transferred since power-up). An
-abort word still owed after a core reset is sent first. From then on m_axis_tvalid stays low. A block whose
-first word is already presented, or that is partly transferred, is completed through its TLAST word first.
+abort word still owed after a core reset is sent first. buf_stop_ack can still rise on clk_buf edge 3 of a
+core reset; the abort word that the reset leaves owed then follows the stop. While buf_stop_ack is high,
+m_axis_tvalid stays low. A block whose first word is already presented, or that is partly transferred, is
+completed through its TLAST word first.
 The buffer manager may stop clk_buf once it sees buf_stop_ack high. After clk_buf runs again, it lowers
 buf_stop_req; buf_stop_ack falls on the first edge at which buf_stop_req is low, and words flow again from
 the next edge on. Nothing is lost or repeated across a stop. While clk_buf is stopped the core fills the
@@ -511,7 +513,8 @@ reset until both FIFOs have been realigned, which needs clk_host and clk_buf edg
 either clock is stopped. STATUS.DROP is high from a host reset until the core has ended the dropped record
 and reopened the host side. STATUS.STOPPED is buf_stop_ack as seen through a
 synchronizer in clk_ctl. IRQ_STATUS.STOP is set when STOPPED rises, KEEP_ERROR when the core reaches a word
-with a TKEEP error, and ABORT when a record is aborted. irq_stop is IRQ_STATUS.STOP AND IRQ_ENABLE.STOP.
+with a TKEEP error, and ABORT when a record is aborted. A core reset leaves STATUS.STOPPED, so an
+acknowledge held across it sets no IRQ_STATUS.STOP. irq_stop is IRQ_STATUS.STOP AND IRQ_ENABLE.STOP.
 irq_error is high when KEEP_ERROR or ABORT is set together with its enable bit.
 
 Where requests meet:

@@ -622,9 +622,8 @@ These rules hold across every reset:
 2. A register that a port drives or that feeds a port register of another clock never changes between
    that clock's edges because of the core reset. The core reset reaches the clk_ctl, clk_host and clk_buf
    sides through a live flag, a plain synchronizer of the core reset synchronized into that clock, and is
-   applied there synchronously. Clearing those registers asynchronously let their clears land on either
-   side of a neighbour's edge, so the neighbour and the block counted a handshake differently, or a port
-   register captured a mix of cleared and live inputs. Only rst_power_n clears them asynchronously.
+   applied there synchronously, so a neighbour and the block count every handshake alike and a port
+   register never captures a mix of cleared and live inputs. Only rst_power_n clears them asynchronously.
 3. clk_ctl runs through a core reset, since the AXI4-Lite side needs its edges to apply the reset. The
    divider is cleared only by rst_power_n, so ctl_phase keeps its phase.
 4. After a core reset the west side discards beats only while a clk_host inside-record flag is set. An
@@ -836,11 +835,11 @@ The models found these faults in the plan as first written, and the design follo
   arbitration differs from the model's (packer first on one port), so the model's pass does not carry over
   to it unchanged; the unit runs of the back end and the bench cover it.
 
-With the domain resets allowed to meet, the crossing model gives a counterexample for each of design
-review rows 29 to 31 under the older rules (a presented word lost when rst_buf_n follows a core reset, the
-record state cleared by two pulses during a stop, an AXI4-Lite access never answered). On the first form of
-the mend it found that a FIFO word withdrawn on the edge at which both resets take effect was lost, and that
-the core could read the input FIFO before the host side had taken the core reset (row 36).
+With the domain resets meeting in any order, the crossing model checks the rules of section Resets: a
+presented word survives rst_buf_n after a core reset, two reset pulses during a stop clear the record state
+once, every AXI4-Lite access is answered, a FIFO word withdrawn on the edge at which both resets take effect
+is held and presented again, and the core reads the input FIFO only after the host side has taken the core
+reset (design review rows 29 to 31 and 36).
 
 The models confirmed review fixes 2 and 3 (the older text fails, the fixed text passes) and found no
 fault in fixes 4 and 6 or in the three-edge window of a TLAST beat.

@@ -45,6 +45,12 @@ one more than the rule allows; with clk_host stopped at a core reset the core re
 and a FIFO word withdrawn by rst_buf_n on the edge at which a core reset takes effect was lost. The RTL
 was mended, so this layout is not the release.
 
+The reset repairs themselves came from the crossing model: with the domain resets allowed to meet, it gave
+a counterexample for each of design review rows 29 to 31 under release 1.2's reset rules (a presented word
+lost when rst_buf_n follows a core reset, the record state cleared by two pulses during a stop, an
+AXI4-Lite access never answered). On the RTL of this run it found the lost withdrawn word above and that
+the core could read the input FIFO before the host side had taken the core reset (row 36).
+
 .. list-table::
    :header-rows: 1
 
