@@ -262,3 +262,12 @@ beside this table.
      - 0
      - 830,411
      - release 1.3: SIGNOFF PASS, 30 passed, regression 8 of 8 stops runs on the final netlist
+   * - 028
+     - release 1.3 built again by make signoff from a clean clone and an empty folder
+     - 0.132 (sign-off, func, slow)
+     - 0
+     - 0.013 (sign-off, shift, fast)
+     - 0
+     - 0
+     - 830,411
+     - repeat of run 027: every stage database, the GDS and the hand-off views the same, SIGNOFF PASS

@@ -40,11 +40,14 @@ Closed:
   north pins moved to make room for it (integration notes, Pins).
 - `make model` passes every configuration of both Murphi models, the crossing model now with the domain
   resets meeting in any order.
+- Repeat: `make signoff NUM_CORES=8` from a clean clone of commit 9c6063b and an empty folder (run 028)
+  gave every stage database, final.odb, the GDS and the hand-off views of run 027 again (the SPEF and SDC
+  views differ only in their header lines), and ended in `SIGNOFF PASS peahen_cmp: 30 passed; not
+  applicable: lock, frozen, rebuilt, levels` (no lock folder beside the clone) with the project's own checks
+  passing, in 2 h 06 min.
 
 Open:
 
-- `make signoff` has not been run from a clean clone for release 1.3, so its repeat from an empty folder
-  is not shown: run 027 is one build.
 - The known weaknesses below.
 
 `make ci`, the test command, passes through `.ci/run` from a fresh clone of commit dec7a52 (the RTL, bench,
