@@ -41,7 +41,7 @@ Open, with the tool's lines:
 
 The fault entry's expected text also appeared in the clean run's summary line, so the tool could not
 tell the two apart; it now expects the failing summary line ('fourstate: 0 passed, 1 failed'). The check
-itself was seen to fail on the planted fault by hand (31 cycles with an unknown control output). A
+itself was seen to fail on the planted fault in a one-off run (31 cycles with an unknown control output). A
 second run on the same layout with --record (placement, routing, slack, clocks, power, IR and faults) then
 wrote runs/signoff.csv, and the fault entry passed::
 

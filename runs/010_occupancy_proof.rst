@@ -44,7 +44,7 @@ Results
      - figure
    * - prove, bound 507, both schemes
      - abc pdr
-     - undecided, stopped by hand
+     - undecided, stopped before an answer
      - frame 15 reached after 42 minutes, no counterexample
    * - bmc, bound 507, both schemes
      - abc bmc3
@@ -52,7 +52,7 @@ Results
      - 22 steps in 31 minutes, step 23 still open 13 minutes later
    * - the same, first try
      - smtbmc yices
-     - no counterexample, stopped by hand
+     - no counterexample, stopped before an answer
      - 16 steps, step 17 open after 7 minutes
    * - k-induction, no lemmas
      - smtbmc yices

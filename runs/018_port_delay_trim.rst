@@ -92,7 +92,7 @@ The estimates against the final wires, over the 78 trimmed cells (measured less 
      - -0.0047 to +0.0051
      - -0.0012
 
-The step was first run by hand on run 016's final database in a scratch folder, and its trimmed
+The step was first run as a one-off command on run 016's final database in a scratch folder, and its trimmed
 database there (93936ee66c48) is the eco_trim.odb and the final.odb of this build, byte for byte.
 
 The check seen to fail

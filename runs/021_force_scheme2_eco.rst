@@ -1,5 +1,5 @@
 Run 021: forced Scheme 2 as a functional ECO, function closed and layout not converging
-=====================================================================================
+=======================================================================================
 
 The patches in eco/force_scheme2/ (RTL with QUEUE_DEPTH 18 and ENTRY_LIMIT 15, model, bench) on the frozen
 release 1.2 design, and the layout ECO on run 018's final.odb (sha256 93936ee66c48..., rebuilt in run 020).

@@ -1,5 +1,5 @@
 Run 022: forced Scheme 2 ECO routed on the release 1.2 layout, setup missed
-==========================================================================
+===========================================================================
 
 The patches in eco/force_scheme2/ at commit 29cf3e4 (queue entries of 38 bits), the change list of
 ``make eco-changes`` with its sat check, and ``make eco-layout-gds ECO_CORES=8 ECO_ROUNDS=eco_setup`` on

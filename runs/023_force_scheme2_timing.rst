@@ -81,7 +81,7 @@ Its final.odb has sha256 eb23bada881d...; the second folder was not taken throug
 is shown for the database before it.
 
 Before each resume the antenna mark of the failed round's database (its count of failing nets, 3 and 6)
-was written back by hand, since the failed session had deleted it. One build from an empty folder with
+was written back outside the script, since the failed session had deleted it. One build from an empty folder with
 the final scripts was not run, so that they rebuild this database without stops is expected from the order
 of the steps but not shown.
 

@@ -29,22 +29,22 @@ The layout run and its stops
 ``make eco-layout-gds`` at 8 threads, in a folder of its own, stopped six times; each stop was mended in
 the script and the build resumed (``ECO_RESUME=1``), keeping the databases of finished rounds:
 
-1. the first antenna round crashed in repair_antennas (setDiodeLoc, a null instance): the ECO had removed
-   the start diode ANTENNA_54 with its dead net, and repair_antennas names its diodes from the first free
-   ANTENNA_k and counts up without looking again, so it met the taken ANTENNA_55. Each gap is now held by
-   an unplaced cell while it runs. (Fill beside the failing nets is now also cleared before the
-   session's global router starts, a change made before the cause was found.) The first resume needed
-   the antenna mark of eco_apply written back by hand (35 nets), since the crashed session had deleted
-   it; the mark is now deleted only with the database rewrite.
-2. and 3. the eco_fast hold round stopped twice on the new walk of loaded clock nets: a bracket error
-   wrote net handles in place of names, and the tree's dummy loads (buffers whose output drives nothing)
-   have no output net. The nets are now found from the apply step's leaf report.
-4. to 6. the eco_final setup round (6 endpoints of new paths under the 70 ps margin, worst -0.019 ns)
-   placed and routed, but its antenna round could not legalize one diode, which lay inside an exclusive
-   region; removing a failing fill cell in that session left a database that read_db crashed on, and so
-   did destroying the diode name holders after the failed repair; the third attempt failed to place the
-   diode. eco_final and the two hold rounds after it are now left out of the default rounds, and the final
-   database is that of the last hold round, finished in a copy of the folder.
+- Stop 1: the first antenna round crashed in repair_antennas (setDiodeLoc, a null instance): the ECO had removed
+  the start diode ANTENNA_54 with its dead net, and repair_antennas names its diodes from the first free
+  ANTENNA_k and counts up without looking again, so it met the taken ANTENNA_55. Each gap is now held by
+  an unplaced cell while it runs. (Fill beside the failing nets is now also cleared before the
+  session's global router starts, a change made before the cause was found.) The first resume needed
+  the antenna mark of eco_apply written back outside the script (35 nets), since the crashed session had deleted
+  it; the mark is now deleted only with the database rewrite.
+- Stops 2 and 3: the eco_fast hold round stopped twice on the new walk of loaded clock nets: a bracket error
+  wrote net handles in place of names, and the tree's dummy loads (buffers whose output drives nothing)
+  have no output net. The nets are now found from the apply step's leaf report.
+- Stops 4 to 6: the eco_final setup round (6 endpoints of new paths under the 70 ps margin, worst -0.019 ns)
+  placed and routed, but its antenna round could not legalize one diode, which lay inside an exclusive
+  region; removing a failing fill cell in that session left a database that read_db crashed on, and so
+  did destroying the diode name holders after the failed repair; the third attempt failed to place the
+  diode. eco_final and the two hold rounds after it are now left out of the default rounds, and the final
+  database is that of the last hold round, finished in a copy of the folder.
 
 The apply log of the first session was overwritten by the resumed ones; its figures, read while it ran:
 672 copied buffers left out (4,524 pins connected to their sources), 4,630 cells added and 2,691 removed,

@@ -1,5 +1,5 @@
 Run 026: first layout of release 1.3 with the reset repairs
-==========================================================
+===========================================================
 
 Release 1.3's RTL (the forced Scheme 2 change with its entry queue, folded into rtl/, and the first form of
 the reset repairs with the new port rst_power_n) laid out by the flow from an empty build folder, RTL of

@@ -1,5 +1,5 @@
 Run 027: release 1.3 layout, reset repairs in their final form
-=============================================================
+==============================================================
 
 Release 1.3's RTL with the reset repairs as mended after run 026 (no word loaded on the clk_buf edge at
 which the core reset takes effect, the input FIFO read only once realigned, a withdrawn FIFO word held on
