@@ -50,9 +50,10 @@ Open:
 
 - The known weaknesses below.
 
-`make ci`, the test command, passes through `.ci/run` from a fresh clone of commit dec7a52 (the RTL, bench,
-constraints, flow and checks of run 027) with an empty HOME and an environment of PATH,
-HOME, TMPDIR and the tool paths only (8 of 8 steps, 17 minutes 14 seconds at 4 threads).
+`make ci`, the test command, passes through `.ci/run` from a fresh clone of commit 2bdb987 (the RTL, bench,
+constraints, flow and checks of run 027, with later documents and run records) with an empty HOME and an
+environment of PATH, HOME, TMPDIR and the tool paths only (8 of 8 steps, 12 minutes 53 seconds, with the
+Makefile's default of NUM_CORES=8 and SIGNOFF_JOBS=6).
 
 ## Release 1.3
 
